@@ -491,7 +491,8 @@ module ipr_seq (
 
   reg  [15:0] left_cols;
   reg  [15:0] right_cols;
-  reg  [47:0] top_cols;
+  // top_run reads bits up to 23 + 23 = 46, so the top bit of top_bits is never kept
+  reg  [46:0] top_cols;
   reg   [4:0] top_first;
   reg   [5:0] top_last;
   reg         left_use;
@@ -510,7 +511,7 @@ module ipr_seq (
   always @(posedge col_gclk) begin
     left_cols  <= left_bits;
     right_cols <= right_bits;
-    top_cols   <= top_bits;
+    top_cols   <= top_bits[46:0];
     top_first  <= ((6'd8 - quarter) > {1'b0, top_low}) ? (5'd8 - quarter[4:0]) : top_low;
     top_last   <= ((6'd8 + (quarter << 1)) < top_high) ? (6'd8 + (quarter << 1)) : top_high;
     left_use   <= slot_left;
@@ -522,7 +523,7 @@ module ipr_seq (
   wire [15:0] left_run   = left_cols >> slot_yin[5:2];
   wire [15:0] right_run  = right_cols >> slot_yin[5:2];
   wire  [4:0] top_shift  = {1'b0, slot_xin[5:2]} + (slot_luma ? 5'd8 : 5'd0);
-  wire [47:0] top_run    = top_cols >> top_shift;
+  wire [46:0] top_run    = top_cols >> top_shift;
   wire [15:0] side_mask  = (16'd1 << (quarter << 1)) - 16'd1;
 
   reg [55:0] avail_next;
