@@ -1041,7 +1041,12 @@ Test modes
      - scan chains shift, both clocks at the shift period
 
 When ``test_mode`` is 1 the reset synchronizers are bypassed and the raw port
-resets act, still synchronously at the flops. Every clock gate takes
+resets act, still synchronously at the flops. The bypass computes
+``(stage[1] | test_mode) & (rst_n | ~test_mode)`` from an inverter, two OR
+gates and an AND gate that the RTL instantiates from the cell library, so
+that synthesis cannot merge it into the logic after it. With ``test_mode``
+at 0 the OR gate that carries the port drives a constant 1, and the port
+then reaches only the two synchronizer stages. Every clock gate takes
 ``scan_en`` as its test enable, so all gates are open while it is 1. There
 are 16 chains. Chains 0 and 1 are on ``clk_prs`` and chains 2 to 15 on
 ``clk_core``, balanced in length. The chains are stitched in the layout, so
