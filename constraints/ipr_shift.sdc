@@ -72,12 +72,17 @@ proc register_pins {clock pattern} {
 set core_first [register_pins clk_core *stage1*/D]
 set prs_first [register_pins clk_prs *stage1*/D]
 set fifo_read [register_pins clk_core *afifo*out_data*/D]
+# The bounds below start at registers only. In shift mode the reset ports also reach these
+# registers (the synchronizers' reset and the FIFO's clear), and those paths keep the port
+# budgets above rather than the skew bound.
+set core_launch [all_registers -clock clk_core -clock_pins]
+set prs_launch [all_registers -clock clk_prs -clock_pins]
 
 # Gray-coded FIFO pointers enter the other clock only through the first stage of a two-flop
 # synchronizer, which tolerates any phase, so only their skew is bounded.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_prs] -to $core_first
+set_max_delay 1250 -ignore_clock_latency -from $prs_launch -to $core_first
 # The read pointer enters the parser clock the same way.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to $prs_first
+set_max_delay 1250 -ignore_clock_latency -from $core_launch -to $prs_first
 # A synchronizer's first stage may go metastable, so hold from the other clock has no meaning.
 set_false_path -hold -from [get_clocks clk_prs] -to $core_first
 # A synchronizer's first stage may go metastable, so hold from the other clock has no meaning.
@@ -85,6 +90,6 @@ set_false_path -hold -from [get_clocks clk_core] -to $prs_first
 
 # A FIFO word is read on clk_core only once the synchronized write pointer shows it written, and
 # it stays still until the read pointer passes it, so its path needs a bound but no clock relation.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_prs] -to $fifo_read
+set_max_delay 1250 -ignore_clock_latency -from $prs_launch -to $fifo_read
 # The word is stable for several core cycles around the read, so hold has no meaning.
 set_false_path -hold -from [get_clocks clk_prs] -to $fifo_read
