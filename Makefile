@@ -12,7 +12,7 @@ include flow/flow.mk
 include flow/back.mk
 -include scripts/checks.mk
 
-.PHONY: help ci test model-test cases cases-check function early signoff
+.PHONY: help ci test model-test cases cases-check function early signoff ir-maps
 
 help:
 	@echo "make ci          what continuous integration runs (the test command)"
@@ -21,6 +21,7 @@ help:
 	@echo "make early       sign-off constraint and tap checks on the placed design"
 	@echo "make cases       regenerate the bench cases from the reference model"
 	@echo "make signoff     the whole layout to GDS, the whole sign-off run and the own checks"
+	@echo "make ir-maps     pictures of both rails' static drop from the last whole sign-off run"
 
 # reference model and its cases
 model-test:
@@ -52,4 +53,11 @@ test: ci
 
 # whole layout, whole sign-off and the own checks; outside continuous integration
 signoff: layout-signoff
+	$(MAKE) ir-maps
 	$(MAKE) checks
+
+# static drop of both rails, drawn from the sign-off run's solver results
+IR_DIR ?= build/signoff/ipr/ir
+
+ir-maps:
+	$(PYTHON) scripts/ir_maps.py $(IR_DIR) --vdd doc/ir_vdd.png --vss doc/ir_vss.png
