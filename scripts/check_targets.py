@@ -27,6 +27,7 @@ UTILIZATION_TOLERANCE_PCT = 1.0
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 ANNOTATED_MIN_PCT = 95.0
+PARASITIC_NETS_MIN_PCT = 95.0
 SRAM_MACROS = 11
 
 
@@ -87,7 +88,7 @@ def gated_share(module, connectivity, directions, results):
                 f"{gated} of {len(flops)} flops behind a clock gate")
 
 
-def read_power(path, netlist_digest):
+def read_power(path, netlist_digest, spef):
     gatelevel.need_file(path, "power report")
     with open(path) as stream:
         text = stream.read()
@@ -99,6 +100,14 @@ def read_power(path, netlist_digest):
         fail(f"{path}: the report is of another netlist than the one checked")
     if header["corner"] != "SS":
         fail(f"{path}: corner {header['corner']}, not SS")
+    parasitic_pct = None
+    if header["parasitics"].startswith("extracted"):
+        if header["parasitics"] != f"extracted {spef}":
+            fail(f"{path}: parasitics {header['parasitics']}, not the SPEF checked ({spef})")
+        nets = re.fullmatch(r"(\d+) of (\d+) nets", header.get("parasitic_nets", ""))
+        if not nets or int(nets.group(2)) == 0:
+            fail(f"{path}: the header gives no count of nets with parasitics")
+        parasitic_pct = 100.0 * int(nets.group(1)) / int(nets.group(2))
     rows = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, flags=re.MULTILINE)
@@ -115,20 +124,28 @@ def read_power(path, netlist_digest):
     pins = int(annotated.group(1)) + int(unannotated.group(1))
     coverage = 100.0 * int(annotated.group(1)) / max(1, pins)
     cells = rows["Total"][3] - rows["Macro"][3] - rows["Pad"][3]
-    return {"cells_w": cells, "total_w": rows["Total"][3], "coverage": coverage,
-            "parasitics": header["parasitics"]}
+    return {"cells_w": cells, "macro_w": rows["Macro"][3], "total_w": rows["Total"][3], "coverage": coverage,
+            "parasitics": header["parasitics"], "parasitic_pct": parasitic_pct}
 
 
-def power_ratios(power_dir, netlist_digest, results):
+def power_ratios(power_dir, netlist_digest, spef, results):
+    if not spef:
+        fail("no SPEF given, and power from estimated wires is not accepted")
+    gatelevel.need_file(spef, "SPEF")
     runs = {}
     for run in ("idle", "load40", "workload"):
-        runs[run] = read_power(os.path.join(power_dir, f"{run}.txt"), netlist_digest)
-        say(TAG, f"power {run}: standard cells {1000 * runs[run]['cells_w']:.3f} mW, "
-                 f"activity on {runs[run]['coverage']:.1f}% of the pins, parasitics {runs[run]['parasitics']}")
+        runs[run] = read_power(os.path.join(power_dir, f"{run}.txt"), netlist_digest, spef)
+        figures = runs[run]
+        wires = "" if figures["parasitic_pct"] is None else f" on {figures['parasitic_pct']:.2f}% of the nets"
+        say(TAG, f"power {run}: standard cells {1000 * figures['cells_w']:.3f} mW, macros {1000 * figures['macro_w']:.3f} mW, "
+                 f"total {1000 * figures['total_w']:.3f} mW, activity on {figures['coverage']:.1f}% of the pins, "
+                 f"parasitics {figures['parasitics']}{wires}")
     problems = []
     for run, figures in runs.items():
         if not figures["parasitics"].startswith("extracted"):
             problems.append(f"{run} uses parasitics {figures['parasitics']}")
+        elif figures["parasitic_pct"] < PARASITIC_NETS_MIN_PCT:
+            problems.append(f"{run} has parasitics on {figures['parasitic_pct']:.1f}% of the nets")
         if figures["coverage"] < ANNOTATED_MIN_PCT:
             problems.append(f"{run} annotates {figures['coverage']:.1f}% of the pins")
     full = runs["workload"]["cells_w"]
@@ -240,14 +257,20 @@ def floorplan(def_path, results):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Check the targets that sign-off does not judge.")
+    parser = argparse.ArgumentParser(
+        description="Check the targets that sign-off does not judge.",
+        epilog="The power ratios count only with extracted parasitics from the SPEF given. "
+               "'make refusal-check' shows, after the power runs, that a missing SPEF and power "
+               "reports from estimated wires are both refused.")
     parser.add_argument("--netlist", required=True, help="final netlist")
+    parser.add_argument("--spef", default="", help="SPEF that the power reports must have been computed with")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan after scan insertion")
     parser.add_argument("--power-dir", required=True, help="folder of idle.txt, load40.txt and workload.txt")
     parser.add_argument("--idle-log", required=True, help="log of the idle activity run")
     parser.add_argument("--loop-log", required=True, help="log of the bench's chain4 run")
     parser.add_argument("--work", required=True)
     parser.add_argument("--summary", help="table of the results to write")
+    parser.add_argument("--only", choices=["power"], help="check this group of targets alone")
     args = parser.parse_args()
 
     results = Results()
@@ -270,13 +293,15 @@ def main():
             ("gated_flops_pct", f">= {GATED_MIN_PCT:.0f}",
              lambda: gated_share(module, connectivity, directions, results)),
             ("power_pct", "idle <= 15, load40 <= 55 of full load",
-             lambda: power_ratios(args.power_dir, digest, results)),
+             lambda: power_ratios(args.power_dir, digest, args.spef, results)),
             ("idle_sram_enables", "0", lambda: sram_idle(args.idle_log, digest, macros, results)),
         ]
     checks += [
         ("loop_cycles", f"<= {LOOP_MAX_CYCLES}", lambda: loop_cycles(args.loop_log, results)),
         ("floorplan_utilization_pct", f"{UTILIZATION_PCT:.0f}", lambda: floorplan(args.floorplan_def, results)),
     ]
+    if args.only == "power":
+        checks = [check for check in checks if check[0] == "power_pct"]
     for name, limit, check in checks:
         try:
             check()

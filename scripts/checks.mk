@@ -5,9 +5,10 @@ CHECKS_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
 
-# final views of the layout, and the flow's own files
+# final views of the layout, the flow's own files, and sign-off's extraction at its SS corner
+SIGNOFF_BUILD ?= build/signoff/ipr
 CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
-CHECK_SPEF ?= $(FLOW_BUILD)/final.spef
+CHECK_SPEF ?= $(SIGNOFF_BUILD)/parasitics/SS.spef
 CHECK_DEF ?=
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 CHECK_FLOORPLAN_DEF ?= $(FLOW_BUILD)/scan.def
@@ -19,7 +20,7 @@ CHECK_SIM = $(call sim_four_state,{files},{top})
 
 CHECKS = scan-check xprop-check loop-run activity-runs power-runs target-check
 
-.PHONY: checks $(CHECKS)
+.PHONY: checks $(CHECKS) refusal-check
 
 # every check, each run even when an earlier one fails
 checks:
@@ -53,21 +54,53 @@ activity-runs:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/activity_runs.py --sim '$(CHECK_SIM)' \
 	  --work $(CHECKS_BUILD)/activity power --netlist $(CHECK_NETLIST)
 
-# power of each run at the slow corner
+# power of each run at the slow corner, with sign-off's parasitics
 # CHECK_SPEF= CHECK_DEF=placed.def estimates the wires from a placement, which the target check refuses.
 power-runs:
 	@mkdir -p $(CHECKS_BUILD)/power
+	@rm -f $(CHECKS_BUILD)/power/*.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) POWER_OUT=$(CHECKS_BUILD)/power POWER_NETLIST=$(CHECK_NETLIST) \
 	  POWER_SDC=$(CHECK_SDC) POWER_SCOPE=dut POWER_SPEF=$(CHECK_SPEF) POWER_DEF=$(CHECK_DEF) \
 	  POWER_RUNS="$(foreach run,idle load40 workload,$(run) $(CHECKS_BUILD)/activity/$(run).saif)" \
 	  openroad -exit -no_splash -threads $(CHECKS_THREADS) scripts/power_runs.tcl \
 	  > $(CHECKS_BUILD)/power/power.log 2>&1 || { tail -20 $(CHECKS_BUILD)/power/power.log; exit 1; }
-	@grep "^power:" $(CHECKS_BUILD)/power/power.log
+	@grep "^power:" $(CHECKS_BUILD)/power/power.log | grep -v "^power: liberty"
+	@# a SPEF of another layout names nets that this netlist lacks, so its reports are dropped
+	@if grep -E "\.spef line [0-9]+, .*not found" $(CHECKS_BUILD)/power/power.log | head -5 | grep .; then \
+	  rm -f $(CHECKS_BUILD)/power/*.txt; echo "power-runs: FAIL: the SPEF does not fit the netlist"; exit 1; fi
 
 # targets of the statement of work that sign-off does not judge
 target-check:
 	@mkdir -p $(CHECKS_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --netlist $(CHECK_NETLIST) \
-	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
+	  --spef '$(CHECK_SPEF)' --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
 	  --idle-log $(CHECKS_BUILD)/activity/idle.log --loop-log $(CHECKS_BUILD)/bench/chain4.log \
 	  --work $(CHECKS_BUILD)/targets --summary $(CHECKS_BUILD)/targets.tsv
+
+# the power checks must refuse a missing SPEF and power from estimated wires
+# Run after power-runs. It passes only when both bad inputs are refused.
+REFUSAL_BUILD = $(CHECKS_BUILD)/refusal
+refusal-check:
+	@rm -rf $(REFUSAL_BUILD)
+	@mkdir -p $(REFUSAL_BUILD)/power
+	@echo "refusal: power runs with a missing SPEF"
+	@if $(MAKE) --no-print-directory power-runs CHECKS_BUILD=$(REFUSAL_BUILD) \
+	  CHECK_SPEF=$(REFUSAL_BUILD)/missing.spef > $(REFUSAL_BUILD)/missing_spef.log 2>&1; then \
+	  echo "refusal-check: FAIL: power runs passed without a SPEF"; exit 1; fi
+	@grep -q "power: error: missing parasitics" $(REFUSAL_BUILD)/power/power.log \
+	  || { echo "refusal-check: FAIL: power runs failed for another reason"; tail -5 $(REFUSAL_BUILD)/power/power.log; exit 1; }
+	@echo "refusal: target check on power reports from estimated wires"
+	@for run in idle load40 workload; do \
+	  sed 's|^parasitics: .*|parasitics: estimated from placement placed.def|' $(CHECKS_BUILD)/power/$$run.txt \
+	    > $(REFUSAL_BUILD)/power/$$run.txt || exit 1; \
+	done
+	@if PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --netlist $(CHECK_NETLIST) \
+	  --spef '$(CHECK_SPEF)' --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(REFUSAL_BUILD)/power \
+	  --idle-log $(CHECKS_BUILD)/activity/idle.log --loop-log $(CHECKS_BUILD)/bench/chain4.log \
+	  --work $(CHECKS_BUILD)/targets --summary $(REFUSAL_BUILD)/targets.tsv --only power \
+	  > $(REFUSAL_BUILD)/estimated.log 2>&1; then \
+	  echo "refusal-check: FAIL: the target check passed power from estimated wires"; exit 1; fi
+	@grep -E "^(idle|load40)_power_pct" $(REFUSAL_BUILD)/targets.tsv | grep -c "FAIL.*estimated" | grep -qx 2 \
+	  || { echo "refusal-check: FAIL: the target check failed for another reason"; cat $(REFUSAL_BUILD)/estimated.log; exit 1; }
+	@grep -E "^targets: (idle|load40)_power_pct" $(REFUSAL_BUILD)/estimated.log | cut -c1-160
+	@echo "refusal-check: PASS: a missing SPEF and estimated wires are both refused"
