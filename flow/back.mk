@@ -3,11 +3,11 @@
 ROUTE_THREADS ?= 8
 KLAYOUT ?= klayout
 PICTURE_TOOL ?= openroad
-LAYOUT_SIGNOFF_JOBS ?= 4
+LAYOUT_SIGNOFF_JOBS ?= 8
 FLOW_BACK_COMMON := $(FLOW_COMMON) flow/corners.tcl $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC) $(FLOW_SDC_HELPER)
 FLOW_PICTURES := $(FLOW_BUILD)/pictures
 
-.PHONY: cts route-global route-detail eco finish gds pictures layout-signoff
+.PHONY: cts route-global route-detail eco finish gds pictures doc-picture layout-signoff
 
 # clock trees and repair at both corners
 cts: $(FLOW_BUILD)/cts.odb
@@ -84,6 +84,13 @@ pictures:
 	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_KIND=routed PICTURE_OUT=$(FLOW_PICTURES)/routed.png \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -exit -no_splash -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_routed.log 2>&1
+
+# the README's picture of the routed layout, drawn at its own width and reduced to 256 colours
+doc-picture:
+	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_KIND=routed PICTURE_OUT=doc/layout.png PICTURE_WIDTH=560 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) -exit -no_splash -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_doc.log 2>&1
+	convert doc/layout.png -colors 256 PNG8:doc/layout.png
 
 # whole sign-off of the routed layout, alone on the machine
 layout-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
