@@ -60,10 +60,24 @@ area the standard-cell area in um2.
      - 20,703
      - `r04-first-signoff`_
 
+   * - r05 rebuilt layout, whole sign-off
+     - 476e5f2 (sign-off at ae75719)
+     - sign-off, SIGNOFF PASS
+     - +37.3 (sign-off, extracted)
+     - 0 in both modes
+     - +10.0 (FF)
+     - 0 after detailed route
+     - 0
+     - 20,817
+     - `r05-signoff-pass`_
+
 The function checks (bench, coverage, mutants) are recorded in
-`r03-mutants`_.
+`r03-mutants`_ and, for the whole run, in `r05-signoff-pass`_.
+``signoff.csv`` holds the figures of r05, which every later whole run is
+compared with.
 
 .. _r01-first-synthesis: r01-first-synthesis.rst
 .. _r02-first-layout: r02-first-layout.rst
 .. _r03-mutants: r03-mutants.rst
 .. _r04-first-signoff: r04-first-signoff.rst
+.. _r05-signoff-pass: r05-signoff-pass.rst
