@@ -933,10 +933,6 @@ behind the wrapper ``ipr_cg``.
    * - gate
      - enable
      - enable path
-   * - branch gate, one per major unit
-     - the unit's busy flag, computed two cycles ahead by the sequencer into
-       a flop beside the gate
-     - about 800 ps, with about 250 ps of insertion below the gate
    * - leaf gate, every register group of 8 bits or more with a load enable
      - the load condition, computed one cycle ahead where known, into a flop
        beside the gate
@@ -951,9 +947,14 @@ behind the wrapper ``ipr_cg``.
 Every gate is held open while its domain's synchronized reset is asserted, so
 that gated registers see the reset. The FIFO alone has 2,048 storage flops,
 which no sequencer enable can gate, so its entries need their own gates to
-reach the gated share of `Power targets`_. Leaf gates alone would leave idle
-power near 20% of full load, and the branch gates bring it under the idle
-target.
+reach the gated share of `Power targets`_.
+
+The plan's branch gates, one per major unit at the head of its branch and
+enabled by the unit's busy flag, are not built. Leaf gates alone put 98.9%
+of the flops behind a gate, and idle standard-cell power on the routed
+netlist is 13.8% of full load (run r05), inside the idle target. The clock
+tree above the leaf gates, about 1.8 mW at SS, is most of the idle power,
+so branch gates are the first step if the idle margin must grow.
 
 
 Resets
@@ -1008,8 +1009,8 @@ flops that a reset must clear, in either clock:
 
    * - chain
      - length
-   * - core: arrival within a cycle, two enable flops of a branch gate, the
-       enable flop of a leaf gate behind it, then the gated flop
+   * - core: arrival within a cycle, the enable flop of a leaf gate, then
+       the gated flop (the bound keeps two more cycles for branch gates)
      - 5 ``clk_core`` cycles, 6.3 ns
    * - parser side: arrival, the enable flop of a gate, the gated flop
      - 3 ``clk_prs`` cycles, 5.6 ns
