@@ -70,7 +70,8 @@
       "+test=reset_prs",
       "+test=reset_core",
       "+test=reset_both",
-      "+test=corners"
+      "+test=corners",
+      "+test=reset_prs +then=reset_core +test_mode=1"
     ]
   },
   "spec": "doc/plan.rst",

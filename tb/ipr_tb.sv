@@ -77,9 +77,11 @@ module ipr_tb;
 
   // run state shared by the processes below
   string        test_name = "";
+  string        next_name = "";
   real          core_period_ns = 1.25;
   longint       max_cycles = 1000000;
   int unsigned  seed = 1;
+  int           test_mode_arg = 0;
   bit           failed = 1'b0;
   bit           started = 1'b0;
   int           op_index = 0;
@@ -232,7 +234,7 @@ module ipr_tb;
   // Drive the parser port and the resets on falling edges of clk_prs. Verilator runs a resumed
   // initial block ahead of the clocked logic of the same edge, so an input changed on a rising
   // edge would be sampled a cycle early.
-  initial begin : stimulus
+  task automatic play_case();
     logic [15:0]  op;
     logic [127:0] argument;
     bit           aligned;
@@ -244,13 +246,6 @@ module ipr_tb;
     string        kind;
     string        pattern;
 
-    if (!$value$plusargs("test=%s", test_name))
-      fail("error: no +test=NAME given");
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_state = seed == 0 ? 32'h2545f491 : seed;
-    if (!$value$plusargs("max_cycles=%d", max_cycles))
-      max_cycles = 1000000;
     load_ops({"tests/cases/", test_name, ".in.hex"});
     load_expected({"tests/cases/", test_name, ".out.hex"});
     note($sformatf("test %s: %0d ops, %0d expected beats, %0d prefix sections, seed %0d, core period %.4f ns",
@@ -401,7 +396,7 @@ module ipr_tb;
           repeat (TAIL_CYCLES) @(posedge clk_core);
           if (section_open)
             fail($sformatf("error: prefix section %0d is still open at the end", section));
-          finish_run(section);
+          finish_case(section);
           break;
         end
 
@@ -411,10 +406,70 @@ module ipr_tb;
     end
     if (op_index >= op_count)
       fail("error: the stimulus ends without op 00ff");
+  endtask
+
+  // clear the stream state between two cases of one run
+  task automatic restart_case();
+    expected_count = 0;
+    section_count  = 0;
+    consumed       = 0;
+    received       = 0;
+    skipped        = 0;
+    sent           = 0;
+    quiet          = 0;
+    window_on      = 1'b0;
+    loop_on        = 1'b0;
+    loop_pending   = 1'b0;
+    loop_disturbed = 1'b0;
+    loop_worst     = -1;
+    loop_pairs     = 0;
+    close_request  = 1'b0;
+    close_seen     = 1'b0;
+    close_done     = 1'b0;
+    ready_new_mode    = 0;
+    ready_new_percent = 0;
+    ready_new_stall   = 0;
+    ready_request++;
+    random_state = seed == 0 ? 32'h2545f491 : seed;
+  endtask
+
+  initial begin : stimulus
+    if (!$value$plusargs("test=%s", test_name))
+      fail("error: no +test=NAME given");
+    if (!$value$plusargs("then=%s", next_name))
+      next_name = "";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = seed == 0 ? 32'h2545f491 : seed;
+    if (!$value$plusargs("max_cycles=%d", max_cycles))
+      max_cycles = 1000000;
+
+    // hold test mode for the whole run, with scan shift off
+    if ($value$plusargs("test_mode=%d", test_mode_arg))
+      test_mode = test_mode_arg != 0;
+    if (test_mode)
+      note("test mode: the reset synchronizers are bypassed");
+
+    play_case();
+
+    // Reset both domains as at power-up and play a second case. Its expected beats hold from
+    // such a reset, because every case starts from one.
+    if (next_name != "") begin
+      @(negedge clk_prs);
+      rst_core_n = 1'b0;
+      rst_prs_n  = 1'b0;
+      note($sformatf("both resets for %0d parser cycles before the next case, at core cycle %0d", RESET_CYCLES,
+                     cycle));
+      test_name = next_name;
+      restart_case();
+      play_case();
+    end
+
+    finish_run();
   end
 
-  // judge the end of the run
-  task automatic finish_run(input int sections_closed);
+  // judge the end of a case
+  task automatic finish_case(input int sections_closed);
     if (dbk_valid !== 1'b0)
       fail($sformatf("error: an unexpected beat waits on the port at the end: %016h", dbk_data));
     if (sections_closed != section_count)
@@ -430,6 +485,10 @@ module ipr_tb;
     end
     note($sformatf("done: %0d ops, %0d parser beats sent, %0d beats received, %0d skipped in prefix sections",
                    op_count, sent, received, skipped));
+  endtask
+
+  // judge the end of the run
+  task automatic finish_run();
     note($sformatf("FIGURE cycles %0d", cycle));
     if (!failed)
       $display("BENCH PASS");
