@@ -162,6 +162,34 @@ defines them. The idle ratio has 1.2 points of margin. Most of the idle
 power is the clock tree above the leaf gates (about 1.8 mW on the layout of
 ccd7ff9), which the plan's branch gates would remove. They are not built.
 
+Mutants
+-------
+
+The draw of this run left four survivors. Three are those of r03, which
+no port can show (``ipr_sram_128x64.v:12`` chip enable of TP1 stuck at 1,
+``ipr_refb.v:158`` bypass data bit 5 stuck at 0, ``ipr_refa.v:95`` hold
+inverted). The fourth was new:
+
+::
+
+   survivor 17 (all): rtl/ipr_rst_sync.v:30: u_rst_core.test_mode stuck at 0
+   at pin A of u_rst_prs_core.u_bypass_inv
+
+No run had set ``test_mode``, so the bypass of the reset synchronizers was
+never exercised. Commit 8101e87 adds a run that plays ``reset_prs`` and then
+``reset_core`` with ``test_mode`` at 1 (``+test=reset_prs +then=reset_core
++test_mode=1``), so that each of the four bypasses is needed by some reset.
+Copies of the RTL with the inverter input tied low, in all four
+synchronizers or in any single one, fail that run and pass the other
+eleven. The function checks on 8101e87 (``--only
+design,bench,coverage,mutants``) then gave 12 runs in 28.6 s, lines 99.72%,
+branches 99.31%, and mutants 93.3% (28 of 30, survivor 17 caught) and 95.0%.
+
+Tying a synchronizer's ``test_mode`` input low in ``ipr.v`` is not caught,
+and cannot be: the reset then still asserts at once and releases two cycles
+later, and the specification sets no bound on how soon ``prs_ready`` rises
+after a release.
+
 What the checks leave out
 -------------------------
 
