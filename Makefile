@@ -54,6 +54,7 @@ test: ci
 # whole layout, whole sign-off and the own checks; outside continuous integration
 signoff: layout-signoff
 	$(MAKE) ir-maps
+	$(MAKE) layout-check
 	$(MAKE) checks
 
 # static drop of both rails, drawn from the sign-off run's solver results

@@ -7,7 +7,7 @@ LAYOUT_SIGNOFF_JOBS ?= 8
 FLOW_BACK_COMMON := $(FLOW_COMMON) flow/corners.tcl $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC) $(FLOW_SDC_HELPER)
 FLOW_PICTURES := $(FLOW_BUILD)/pictures
 
-.PHONY: cts route-global route-detail eco finish gds pictures doc-picture layout-signoff
+.PHONY: cts route-global route-detail eco finish gds pictures doc-picture layout-check layout-signoff
 
 # clock trees and repair at both corners
 cts: $(FLOW_BUILD)/cts.odb
@@ -91,6 +91,11 @@ doc-picture:
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -exit -no_splash -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_doc.log 2>&1
 	convert doc/layout.png -colors 256 PNG8:doc/layout.png
+
+# floorplan, pin, layer and scan targets held against the routed layout
+layout-check: $(FLOW_BUILD)/final.def
+	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --floorplan-def $(FLOW_BUILD)/scan.def \
+	  --chains $(FLOW_BUILD)/scan_chains.tsv --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 # whole sign-off of the routed layout, alone on the machine
 layout-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds

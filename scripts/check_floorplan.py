@@ -312,20 +312,22 @@ def main():
         for inst, pin in connections:
             pin_net[(inst, pin)] = net
 
-    # nets that a pin reaches through buffers and inverter pairs
+    # nets that a pin reaches through buffers and inverter pairs, in its own polarity
     def reach(source):
-        found = set()
-        pending = [pin_net.get(source)]
+        seen = set()
+        pending = [(pin_net.get(source), 0)]
         while pending:
-            net = pending.pop()
-            if net is None or net in found:
+            net, inverted = pending.pop()
+            if net is None or (net, inverted) in seen:
                 continue
-            found.add(net)
+            seen.add((net, inverted))
             for inst, pin in design.nets.get(net, []):
                 master = design.components.get(inst, ("", None))[0]
                 if pin == "A" and master.startswith("BUF"):
-                    pending.append(pin_net.get((inst, "Y")))
-        return found
+                    pending.append((pin_net.get((inst, "Y")), inverted))
+                elif pin == "A" and master.startswith("INV"):
+                    pending.append((pin_net.get((inst, "Y")), 1 - inverted))
+        return {net for net, inverted in seen if not inverted}
     broken = []
     for chain, members in sorted(chains.items()):
         order = [instance for position, instance in sorted(members)]
