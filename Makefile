@@ -22,6 +22,7 @@ help:
 	@echo "make cases       regenerate the bench cases from the reference model"
 	@echo "make signoff     the whole layout to GDS, the whole sign-off run and the own checks"
 	@echo "make ir-maps     pictures of both rails' static drop from the last whole sign-off run"
+	@echo "make check-faults  each own check run on a bad input, which it must refuse"
 
 # reference model and its cases
 model-test:
@@ -56,6 +57,7 @@ signoff: layout-signoff
 	$(MAKE) ir-maps
 	$(MAKE) layout-check
 	$(MAKE) checks
+	$(MAKE) check-faults
 
 # static drop of both rails, drawn from the sign-off run's solver results
 IR_DIR ?= build/signoff/ipr/ir

@@ -104,3 +104,4 @@ refusal-check:
 	  || { echo "refusal-check: FAIL: the target check failed for another reason"; cat $(REFUSAL_BUILD)/estimated.log; exit 1; }
 	@grep -E "^targets: (idle|load40)_power_pct" $(REFUSAL_BUILD)/estimated.log | cut -c1-160
 	@echo "refusal-check: PASS: a missing SPEF and estimated wires are both refused"
+-include scripts/check_faults.mk

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -68,7 +69,11 @@ def read_rail(folder, rail):
             try:
                 if len(row) != len(COLUMNS):
                     raise ValueError
-                points.append((float(row[3]), float(row[4]), float(row[5])))
+                point = (float(row[3]), float(row[4]), float(row[5]))
+                # refuse nan and inf, which float() reads without complaint
+                if not all(math.isfinite(value) for value in point):
+                    raise ValueError
+                points.append(point)
                 names.append(row[0])
             except ValueError:
                 raise MapError(f"{path}:{number}: cannot parse {','.join(row)!r}") from None
@@ -259,16 +264,27 @@ def main():
             print(f"ir_maps: {rail} {len(points)} pin voltages from {path}", flush=True)
             rails.append((rail, out, ground, points, names))
 
+        results = []
         for rail, out, ground, points, names in rails:
             grid, pitch, drop, worst = drop_grid(points, die, args.supply, ground)
             percent = 100 * worst[2] / 1000 / args.supply
             print(f"ir_maps: {rail} worst drop {worst[2]:.3f} mV ({percent:.3f}%) at ({worst[0]:.3f}, {worst[1]:.3f}) um "
                   f"on {names[worst[3]]}, "
                   f"mean {drop.mean():.3f} mV", flush=True)
+            # The table must hold the solver's worst point. Its log gives three digits, so a
+            # difference beyond its rounding means a cut or foreign table.
             log = read_log(args.ir, rail)
-            if "Worstcase IR drop" in log:
-                print(f"ir_maps: {rail} solver log worst {1000 * log['Worstcase IR drop']:.3f} mV "
-                      f"({log.get('Percentage drop', float('nan')):.2f}%)", flush=True)
+            if "Worstcase IR drop" not in log:
+                raise MapError(f"{rail}: no worst drop in the solver log {os.path.join(args.ir, rail + '.log')}")
+            logged = 1000 * log["Worstcase IR drop"]
+            print(f"ir_maps: {rail} solver log worst {logged:.3f} mV "
+                  f"({log.get('Percentage drop', float('nan')):.2f}%)", flush=True)
+            if abs(worst[2] - logged) > 0.01:
+                raise MapError(f"{rail}: the table's worst drop {worst[2]:.3f} mV differs from the solver log's "
+                               f"{logged:.3f} mV")
+            results.append((rail, out, grid, pitch, worst))
+
+        for rail, out, grid, pitch, worst in results:
             size = draw(rail, grid, pitch, die, worst, args.supply, out)
             print(f"ir_maps: {rail} wrote {out} ({size // 1024} kB)", flush=True)
     except (MapError, OSError) as error:

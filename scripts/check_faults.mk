@@ -1,0 +1,202 @@
+# Own checks on bad inputs
+
+FAULTS_BUILD := $(CHECKS_BUILD)/faults
+FAULT_EDIT = $(PYTHON) scripts/fault_inputs.py
+FAULT_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+# the SPEF that the power reports name, so that the power rows pass where the netlist is unchanged
+FAULT_SPEF ?= $(or $(shell sed -n 's/^parasitics: extracted //p' $(CHECKS_BUILD)/power/idle.txt 2>/dev/null),$(CHECK_SPEF))
+
+FAULTS = fault-floorplan-chain fault-floorplan-pin fault-scan-skip fault-xprop-reset fault-bench-clip \
+  fault-loop-figure fault-idle-sram fault-slvt fault-gating fault-ir-line fault-ir-nan fault-ir-rail fault-ir-cut fault-power
+
+.PHONY: check-faults $(FAULTS)
+
+# A bad input counts as refused when its check exits non-zero and prints the failure that the fault must
+# cause. A check that passes, or fails for another reason, counts against it.
+fault_accepted = { echo "check-faults: ACCEPTED: the check passed on the bad input, see $(1)"; exit 1; }
+fault_expect = grep -E -m1 -e '$(2)' $(1) | cut -c1-200 | sed 's/^ */check-faults:   refused: /' | grep . \
+  || { echo "check-faults: FAIL: the check failed for another reason, see $(1)"; tail -8 $(1); exit 1; }
+
+# every fault, each run even when an earlier one is accepted
+check-faults:
+	@mkdir -p $(FAULTS_BUILD)
+	@failed=""; count=0; SECONDS=0; \
+	for fault in $(FAULTS); do \
+	  count=$$((count + 1)); \
+	  $(MAKE) --no-print-directory $$fault || failed="$$failed $$fault"; \
+	done; \
+	echo "check-faults: $$count bad inputs in $$((SECONDS / 60)) min $$((SECONDS % 60)) s"; \
+	if [ -n "$$failed" ]; then \
+	  echo "check-faults: FAIL: $$(echo $$failed | wc -w) of $$count bad inputs not refused:$$failed"; exit 1; fi; \
+	echo "check-faults: PASS: $$count of $$count bad inputs refused"
+
+# floorplan check: two neighbours of a scan chain listed in swapped order
+fault-floorplan-chain: FAULT_DIR = $(FAULTS_BUILD)/check_floorplan/chain
+fault-floorplan-chain:
+	@echo "check-faults: $@: floorplan check on a chain description with two flops swapped"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) swap-chain $(CHECK_CHAINS) $(FAULT_DIR)/scan_chains.tsv | sed 's/^fault: /check-faults:   /'
+	@python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --floorplan-def $(FLOW_BUILD)/scan.def \
+	  --chains $(FAULT_DIR)/scan_chains.tsv --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,FAIL  every chain linked from scan_in to scan_out.*chain 5:)
+
+# floorplan check: a scan input placed on the west edge
+fault-floorplan-pin: FAULT_DIR = $(FAULTS_BUILD)/check_floorplan/pin
+fault-floorplan-pin:
+	@echo "check-faults: $@: floorplan check on a placement with scan_in[3] off the south edge"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) move-pin --pin 'scan_in[3]' $(FLOW_BUILD)/placed.def $(FAULT_DIR)/placed.def | sed 's/^fault: /check-faults:   /'
+	@python3 scripts/check_floorplan.py --def $(FAULT_DIR)/placed.def --floorplan-def $(FLOW_BUILD)/scan.def \
+	  --chains $(CHECK_CHAINS) --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,FAIL  [0-9]+ pins on their sides: scan_in\[3\] .west)
+
+# scan shift: one flop takes its predecessor's scan input, so the chain is one flop short
+fault-scan-skip: FAULT_DIR = $(FAULTS_BUILD)/scan_shift/skip
+fault-scan-skip:
+	@echo "check-faults: $@: scan shift on a netlist whose chain 5 skips a flop"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) skip-scan --chains $(CHECK_CHAINS) $(CHECK_NETLIST) $(FAULT_DIR)/final.v | sed 's/^fault: /check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FAULT_DIR)/final.v --chains $(CHECK_CHAINS) \
+	  --work $(FAULT_DIR)/work --threads $(CHECKS_THREADS) \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,chain 5: description lists ([0-9]+) flops. the netlist chain has)
+
+# unknown outputs: the core reset synchronizer with its reset tied inactive
+fault-xprop-reset: FAULT_DIR = $(FAULTS_BUILD)/xprop/reset
+fault-xprop-reset:
+	@echo "check-faults: $@: unknown-output check on a netlist whose core reset never asserts"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) drop-reset $(CHECK_SYNTH) $(FAULT_DIR)/synth.v | sed 's/^fault: /check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/xprop.py --sim '$(CHECK_SIM)' --netlist $(FAULT_DIR)/synth.v \
+	  --work $(FAULT_DIR)/work > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^xprop: netlist: unknown: dbk_valid)
+
+# bench run: the RTL clips reconstructed samples at 2047 instead of 1023
+# The run needs the bench's relative paths, so it starts in a tree of links with a copy of the RTL.
+fault-bench-clip: FAULT_DIR = $(FAULTS_BUILD)/activity_runs/clip
+fault-bench-clip:
+	@echo "check-faults: $@: chain4 bench run on RTL with the upper clip one bit too wide"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/tree/rtl
+	@cp rtl/*.v $(FAULT_DIR)/tree/rtl/
+	@for folder in tb models tests; do ln -s $(CURDIR)/$$folder $(FAULT_DIR)/tree/$$folder; done
+	@sed -i 's/(|total\[15:10\])/(|total[15:11])/' $(FAULT_DIR)/tree/rtl/ipr_recon.v
+	@grep "(|total\[15:11\])" $(FAULT_DIR)/tree/rtl/ipr_recon.v | sed 's/^ */check-faults:   /' | grep . \
+	  || { echo "check-faults: FAIL: the clip in ipr_recon.v was not found"; exit 1; }
+	@(cd $(FAULT_DIR)/tree && $(PYTHON) $(CURDIR)/scripts/activity_runs.py --sim '$(CHECK_SIM)' --work ../bench \
+	  bench --test chain4) > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,chain4: error: beat mismatch)
+
+# target check: a chain4 log whose loop takes 13 cycles
+fault-loop-figure: FAULT_DIR = $(FAULTS_BUILD)/check_targets/loop
+fault-loop-figure:
+	@echo "check-faults: $@: target check on a chain4 log with a 13-cycle loop"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@sed 's/^FIGURE loop_cycles .*/FIGURE loop_cycles 13/' $(CHECKS_BUILD)/bench/chain4.log > $(FAULT_DIR)/chain4.log
+	@grep -q "^FIGURE loop_cycles 13$$" $(FAULT_DIR)/chain4.log
+	@$(FAULT_ENV) $(PYTHON) scripts/check_targets.py --netlist $(CHECK_NETLIST) --spef '$(FAULT_SPEF)' \
+	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
+	  --idle-log $(CHECKS_BUILD)/activity/idle.log --loop-log $(FAULT_DIR)/chain4.log \
+	  --work $(FAULTS_BUILD)/targets --summary $(FAULT_DIR)/targets.tsv \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^targets: loop_cycles: 13 \(limit <= 12\) FAIL)
+	@grep "^TARGETS" $(FAULT_DIR)/check.log | sed 's/^/check-faults:   /'
+
+# idle run and target check: one SRAM macro with its chip enable tied on
+fault-idle-sram: FAULT_DIR = $(FAULTS_BUILD)/activity_runs/sram
+fault-idle-sram:
+	@echo "check-faults: $@: idle activity run and target check on a netlist with an SRAM always enabled"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) sram-enable $(CHECK_NETLIST) $(FAULT_DIR)/final.v | sed 's/^fault: /check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/activity_runs.py --sim '$(CHECK_SIM)' --work $(FAULT_DIR)/activity \
+	  power --netlist $(FAULT_DIR)/final.v --runs idle > $(FAULT_DIR)/activity.log 2>&1 \
+	  || { echo "check-faults: FAIL: the idle run did not finish, see $(FAULT_DIR)/activity.log"; exit 1; }
+	@grep -m1 "SRAM macros" $(FAULT_DIR)/activity.log | sed 's/^/check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/check_targets.py --netlist $(FAULT_DIR)/final.v --spef '$(FAULT_SPEF)' \
+	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
+	  --idle-log $(FAULT_DIR)/activity/idle.log --loop-log $(CHECKS_BUILD)/bench/chain4.log \
+	  --work $(FAULTS_BUILD)/targets --summary $(FAULT_DIR)/targets.tsv \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^targets: idle_sram_enables: [1-9][0-9]* \(limit 0\) FAIL)
+
+# target check: every LVT cell turned into SLVT
+fault-slvt: FAULT_DIR = $(FAULTS_BUILD)/check_targets/slvt
+fault-slvt:
+	@echo "check-faults: $@: target check on a netlist with SLVT in place of LVT"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) slvt $(CHECK_NETLIST) $(FAULT_DIR)/final.v | sed 's/^fault: /check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/check_targets.py --netlist $(FAULT_DIR)/final.v --spef '$(FAULT_SPEF)' \
+	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
+	  --idle-log $(CHECKS_BUILD)/activity/idle.log --loop-log $(CHECKS_BUILD)/bench/chain4.log \
+	  --work $(FAULTS_BUILD)/targets --summary $(FAULT_DIR)/targets.tsv \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^targets: slvt_share_pct: [0-9.]+ \(limit <= 25\) FAIL)
+
+# target check: clock gates replaced by buffers
+fault-gating: FAULT_DIR = $(FAULTS_BUILD)/check_targets/gating
+fault-gating:
+	@echo "check-faults: $@: target check on a netlist without clock gates"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) ungate $(CHECK_NETLIST) $(FAULT_DIR)/final.v | sed 's/^fault: /check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/check_targets.py --netlist $(FAULT_DIR)/final.v --spef '$(FAULT_SPEF)' \
+	  --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
+	  --idle-log $(CHECKS_BUILD)/activity/idle.log --loop-log $(CHECKS_BUILD)/bench/chain4.log \
+	  --work $(FAULTS_BUILD)/targets --summary $(FAULT_DIR)/targets.tsv \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^targets: gated_flops_pct: [0-9.]+ \(limit >= 90\) FAIL)
+
+# IR maps: a VDD table cut short on one line, one with a nan voltage, and one without the VSS table
+# Both rails are read before any picture is drawn, so a refused table must leave no picture.
+fault_ir_maps = $(PYTHON) scripts/ir_maps.py $(1) --def $(SIGNOFF_BUILD)/layout/final.def \
+  --vdd $(1)/ir_vdd.png --vss $(1)/ir_vss.png > $(1)/check.log 2>&1
+fault_no_picture = ! ls $(1)/*.png 2>/dev/null | grep . || { echo "check-faults: FAIL: a picture was drawn"; exit 1; }
+
+fault-ir-line: FAULT_DIR = $(FAULTS_BUILD)/ir_maps/line
+fault-ir-line:
+	@echo "check-faults: $@: IR maps from a VDD table with line 1000 cut short"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@sed '1000s/,[^,]*,[^,]*$$//' $(IR_DIR)/VDD.voltage.csv > $(FAULT_DIR)/VDD.voltage.csv
+	@ln -s $(abspath $(IR_DIR))/VSS.voltage.csv $(FAULT_DIR)/VSS.voltage.csv
+	@$(call fault_ir_maps,$(FAULT_DIR)) && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,ir_maps: FAIL: .*VDD.voltage.csv:1000: cannot parse)
+	@$(call fault_no_picture,$(FAULT_DIR))
+
+fault-ir-nan: FAULT_DIR = $(FAULTS_BUILD)/ir_maps/nan
+fault-ir-nan:
+	@echo "check-faults: $@: IR maps from a VDD table with a nan voltage on line 1000"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@sed '1000s/,[^,]*$$/,nan/' $(IR_DIR)/VDD.voltage.csv > $(FAULT_DIR)/VDD.voltage.csv
+	@ln -s $(abspath $(IR_DIR))/VSS.voltage.csv $(FAULT_DIR)/VSS.voltage.csv
+	@$(call fault_ir_maps,$(FAULT_DIR)) && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,ir_maps: FAIL: .*VDD.voltage.csv:1000: cannot parse .*nan)
+	@$(call fault_no_picture,$(FAULT_DIR))
+
+fault-ir-rail: FAULT_DIR = $(FAULTS_BUILD)/ir_maps/rail
+fault-ir-rail:
+	@echo "check-faults: $@: IR maps from a folder without the VSS table"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@ln -s $(abspath $(IR_DIR))/VDD.voltage.csv $(FAULT_DIR)/VDD.voltage.csv
+	@$(call fault_ir_maps,$(FAULT_DIR)) && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,ir_maps: FAIL: no table for rail VSS)
+	@$(call fault_no_picture,$(FAULT_DIR))
+
+fault-ir-cut: FAULT_DIR = $(FAULTS_BUILD)/ir_maps/cut
+fault-ir-cut:
+	@echo "check-faults: $@: IR maps from a VDD table cut after 100000 lines, with the solver's logs"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@head -100000 $(IR_DIR)/VDD.voltage.csv > $(FAULT_DIR)/VDD.voltage.csv
+	@ln -s $(abspath $(IR_DIR))/VSS.voltage.csv $(FAULT_DIR)/VSS.voltage.csv
+	@ln -s $(abspath $(IR_DIR))/VDD.log $(FAULT_DIR)/VDD.log
+	@ln -s $(abspath $(IR_DIR))/VSS.log $(FAULT_DIR)/VSS.log
+	@$(call fault_ir_maps,$(FAULT_DIR)) && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,ir_maps: FAIL: VDD: the table.s worst drop .* differs from the solver log)
+	@$(call fault_no_picture,$(FAULT_DIR))
+
+# power runs without a SPEF, and power reports from estimated wires
+fault-power: FAULT_DIR = $(FAULTS_BUILD)/power_runs
+fault-power:
+	@echo "check-faults: $@: power runs without a SPEF and target check on estimated wires"
+	@$(MAKE) --no-print-directory refusal-check REFUSAL_BUILD=$(FAULT_DIR) | sed 's/^/check-faults:   /'; \
+	  exit $${PIPESTATUS[0]}

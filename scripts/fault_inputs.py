@@ -1,0 +1,208 @@
+#!/usr/bin/env python3
+# Bad inputs for the own checks
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gatelevel import verilog_name  # noqa: E402
+
+NET = r"(\\\S+ |[^()\s,]+)"
+
+
+class FaultError(Exception):
+    pass
+
+
+def read(path):
+    with open(path) as stream:
+        return stream.read()
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as stream:
+        stream.write(text)
+
+
+def say(message):
+    print(f"fault: {message}", flush=True)
+
+
+def statement(text, name):
+    """Span of the instance statement of one cell, from its name to the closing ');'."""
+    matches = [match for match in re.finditer(r"(?<=\s)" + re.escape(verilog_name(name).rstrip()) + r"\s*\(", text)]
+    if len(matches) != 1:
+        raise FaultError(f"instance {name} found {len(matches)} times")
+    start = matches[0].start()
+    return start, text.index(");", start) + 2
+
+
+def pin_net(body, pin):
+    match = re.search(r"\.%s\(\s*%s\s*\)" % (pin, NET), body)
+    if not match:
+        raise FaultError(f"no pin {pin} in {body[:80]!r}")
+    return match
+
+
+def set_pin(text, name, pin, net):
+    start, end = statement(text, name)
+    body = text[start:end]
+    match = pin_net(body, pin)
+    old = match.group(1)
+    body = body[:match.start(1)] + net + body[match.end(1):]
+    return text[:start] + body + text[end:], old
+
+
+def tie_high(text):
+    match = re.search(r"\bTIEHI\w*\s+\S+\s*\(\s*\.H\(\s*%s\s*\)" % NET, text)
+    if not match:
+        raise FaultError("no tie-high cell")
+    return match.group(1)
+
+
+def chain_members(path):
+    chains = {}
+    with open(path) as stream:
+        next(stream)
+        for line in stream:
+            chain, _, position, instance = line.rstrip("\n").split("\t")
+            chains.setdefault(int(chain), []).append((int(position), re.sub(r"\\(.)", r"\1", instance)))
+    return {chain: [name for _, name in sorted(members)] for chain, members in chains.items()}
+
+
+# faults of the scan chain description and of the layout
+def swap_chain(args):
+    lines = read(args.input).splitlines(keepends=True)
+    rows = [index for index, line in enumerate(lines[1:], start=1)
+            if line.split("\t")[0] == str(args.chain) and line.split("\t")[2] in (str(args.position), str(args.position + 1))]
+    if len(rows) != 2:
+        raise FaultError(f"chain {args.chain} has no positions {args.position} and {args.position + 1}")
+    first, second = (lines[row].rstrip("\n").split("\t") for row in rows)
+    first[3], second[3] = second[3], first[3]
+    lines[rows[0]] = "\t".join(first) + "\n"
+    lines[rows[1]] = "\t".join(second) + "\n"
+    write(args.output, "".join(lines))
+    say(f"chain {args.chain} lists {first[3]} and {second[3]} in swapped order")
+
+
+def move_pin(args):
+    text = read(args.input)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, flags=re.MULTILINE)
+    pins = text.index("\nPINS ")
+    match = re.compile(r"^\s*- %s \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;" % re.escape(args.pin),
+                       re.MULTILINE | re.DOTALL).search(text, pins)
+    if not die or not match:
+        raise FaultError(f"no DIEAREA or no placed pin {args.pin}")
+    x_low, y_low, _, y_high = (int(value) for value in die.groups())
+    # put the pin at mid height on the west edge
+    place = f"( {x_low} {(y_low + y_high) // 2} ) E"
+    text = text[:match.start(1) - 2] + place + text[match.end(3):]
+    write(args.output, text)
+    say(f"pin {args.pin} moved from ( {match.group(1)} {match.group(2)} ) to {place}")
+
+
+# faults of the netlist
+def skip_scan(args):
+    order = chain_members(args.chains)[args.chain]
+    if not 0 < args.position < len(order):
+        raise FaultError(f"chain {args.chain} has no position {args.position}")
+    text = read(args.input)
+    start, end = statement(text, order[args.position - 1])
+    before = pin_net(text[start:end], "SI").group(1)
+    text, old = set_pin(text, order[args.position], "SI", before)
+    write(args.output, text)
+    say(f"chain {args.chain}: SI of {order[args.position]} taken from {before.strip()} in place of {old.strip()}, "
+        f"so {order[args.position - 1]} drops out of the chain")
+
+
+def drop_reset(args):
+    text = read(args.input)
+    high = tie_high(text)
+    for stage in (0, 1):
+        name = f"{args.synchronizer}.stage[{stage}]$_DFF_PN0_"
+        text, old = set_pin(text, name, "RESETN", high)
+        say(f"{name} has RESETN on {high.strip()} in place of {old.strip()}")
+    write(args.output, text)
+
+
+def sram_enable(args):
+    text = read(args.input)
+    high = tie_high(text)
+    text, old = set_pin(text, args.macro, "ce_in", high)
+    write(args.output, text)
+    say(f"{args.macro} has ce_in on {high.strip()} in place of {old.strip()}")
+
+
+def slvt(args):
+    text, count = re.subn(r"(_ASAP7_75t_)L(?=[\s(])", r"\1SL", read(args.input))
+    if not count:
+        raise FaultError("no LVT cell")
+    write(args.output, text)
+    say(f"{count} LVT cells turned into SLVT")
+
+
+def ungate(args):
+    def buffer(match):
+        body = match.group(3)
+        clock = pin_net(body, "CLK").group(1)
+        gated = pin_net(body, "GCLK").group(1)
+        return f"BUFx2_ASAP7_75t_{match.group(1)} {match.group(2)}(.A({clock}), .Y({gated}));"
+
+    text, count = re.subn(r"\bICG\w*_ASAP7_75t_(\w+)\s+(\\\S+ |\S+ )\s*\((.*?)\);", buffer, read(args.input),
+                          flags=re.DOTALL)
+    if not count:
+        raise FaultError("no clock gate")
+    write(args.output, text)
+    say(f"{count} clock gates replaced by buffers")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a copy of a result with one fault in it.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("swap-chain")
+    command.set_defaults(run=swap_chain)
+    command.add_argument("--chain", type=int, default=5)
+    command.add_argument("--position", type=int, default=10)
+
+    command = commands.add_parser("move-pin")
+    command.set_defaults(run=move_pin)
+    command.add_argument("--pin", default="scan_in[3]")
+
+    command = commands.add_parser("skip-scan")
+    command.set_defaults(run=skip_scan)
+    command.add_argument("--chains", required=True)
+    command.add_argument("--chain", type=int, default=5)
+    command.add_argument("--position", type=int, default=10)
+
+    command = commands.add_parser("drop-reset")
+    command.set_defaults(run=drop_reset)
+    command.add_argument("--synchronizer", default="u_rst_core")
+
+    command = commands.add_parser("sram-enable")
+    command.set_defaults(run=sram_enable)
+    command.add_argument("--macro", default="u_itx.u_tp0.u_mem")
+
+    command = commands.add_parser("slvt")
+    command.set_defaults(run=slvt)
+
+    command = commands.add_parser("ungate")
+    command.set_defaults(run=ungate)
+
+    for command in commands.choices.values():
+        command.add_argument("input")
+        command.add_argument("output")
+    args = parser.parse_args()
+    try:
+        args.run(args)
+    except (FaultError, OSError, ValueError, KeyError, StopIteration) as error:
+        print(f"fault: error: {error}", flush=True)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
