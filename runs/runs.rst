@@ -70,6 +70,16 @@ area the standard-cell area in um2.
      - 0
      - 20,817
      - `r05-signoff-pass`_
+   * - r06 whole sign-off again, test-mode bench run
+     - 8101e87, layout of r05
+     - sign-off, SIGNOFF PASS, record compared
+     - +37.3 (sign-off, extracted)
+     - 0 in both modes
+     - +10.0 (FF)
+     - 0 after detailed route
+     - 0
+     - 20,817
+     - `r06-signoff-repeat`_
 
 The function checks (bench, coverage, mutants) are recorded in
 `r03-mutants`_ and, for the whole run, in `r05-signoff-pass`_.
@@ -81,3 +91,4 @@ compared with.
 .. _r03-mutants: r03-mutants.rst
 .. _r04-first-signoff: r04-first-signoff.rst
 .. _r05-signoff-pass: r05-signoff-pass.rst
+.. _r06-signoff-repeat: r06-signoff-repeat.rst
