@@ -127,7 +127,8 @@ Figures
      - 0, 0
 
 The die is 316.71 x 211.14 um (66,870 um2), with a core of 314.55 x
-208.98 um (65,735 um2) at 45.8% at the floorplan.
+208.98 um (65,735 um2) at 45.8% at the floorplan. With this run the RTL is
+frozen at commit ced7ba8.
 
 The IR maps of both rails (``doc/ir_vdd.png``, ``doc/ir_vss.png``) were
 drawn by ``make ir-maps`` from this run's solver results. The worst points

@@ -81,6 +81,12 @@ area the standard-cell area in um2.
      - 20,817
      - `r06-signoff-repeat`_
 
+The RTL is frozen at commit ced7ba8, from which the layout of r05 and r06
+was built: die 316.71 x 211.14 um (66,870 um2), core 314.55 x 208.98 um
+(65,735 um2) at 45.8% utilization at the floorplan. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit and in its run record.
+
 The function checks (bench, coverage, mutants) are recorded in
 `r03-mutants`_ and, for the whole run, in `r05-signoff-pass`_.
 ``signoff.csv`` holds the figures of r05, which every later whole run is
