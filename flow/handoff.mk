@@ -25,7 +25,21 @@ define handoff_session
 	@grep -h "^handoff_" $(HANDOFF_WORK)/$(2).log || true
 endef
 
+# stand-alone constraints of both modes at corner $(1)
+define handoff_corner_sdc
+$(call handoff_session,handoff_arrival,arrival_$(1),HANDOFF_CORNERS=$(1) HANDOFF_SDC=$(FLOW_FUNC_SDC) HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals_$(1).tsv)
+	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_FUNC_SDC) --mode func --corner $(1) \
+	  --arrivals $(HANDOFF_WORK)/arrivals_$(1).tsv --output $(HANDOFF)/ipr_func_$(1).sdc
+	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_SHIFT_SDC) --mode shift --corner $(1) \
+	  --arrivals $(HANDOFF_WORK)/arrivals_$(1).tsv --output $(HANDOFF)/ipr_shift_$(1).sdc
+
+endef
+
 # every view from the routed layout
+# Sign-off times one corner a session, and its port budgets count from the register nearest that
+# corner's mean clock arrival, so the stand-alone constraints are written for each mode and corner
+# from an arrival session of that corner alone. The timing models' constraints name one register for
+# every corner, from a session with all three loaded; the port budgets do not enter the models.
 # The parasitics are extracted as sign-off extracts them, so that the views can be built ahead of
 # a whole sign-off run, whose check of the committed views needs them. ASAP7 has one set of
 # extraction rules, so every corner gets the same parasitics, as in sign-off. The extractor dates
@@ -56,10 +70,7 @@ handoff:
 	  > $(HANDOFF)/ipr_$(corner).spef && ) rm $(HANDOFF_WORK)/extracted.spef
 	$(call handoff_session,handoff_arrival,arrival,HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	  HANDOFF_SDC=$(FLOW_FUNC_SDC) HANDOFF_ARRIVALS=$(HANDOFF_WORK)/arrivals.tsv)
-	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_FUNC_SDC) --mode func --arrivals $(HANDOFF_WORK)/arrivals.tsv \
-	  --output $(HANDOFF)/ipr_func.sdc
-	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_SHIFT_SDC) --mode shift --arrivals $(HANDOFF_WORK)/arrivals.tsv \
-	  --output $(HANDOFF)/ipr_shift.sdc
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_sdc,$(corner)))
 	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_FUNC_SDC) --mode func --arrivals $(HANDOFF_WORK)/arrivals.tsv \
 	  --no-driving-cell --output $(HANDOFF_WORK)/ipr_func_views.sdc
 	$(call handoff_session,handoff_views,views_SS,HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_WORK)/ipr_func_views.sdc)
@@ -110,8 +121,8 @@ handoff-check:
 
 # port slacks under the stand-alone constraints and under the source, at the slow and fast corners
 handoff-sdc-check:
-	@for mode in func shift; do for corner in SS FF; do for kind in handoff source; do \
-	  sdc=$(HANDOFF)/ipr_$$mode.sdc; \
+	@for mode in func shift; do for corner in $(HANDOFF_CORNERS); do for kind in handoff source; do \
+	  sdc=$(HANDOFF)/ipr_$${mode}_$$corner.sdc; \
 	  if [ $$kind = source ]; then sdc=$(FLOW_FUNC_SDC); [ $$mode = shift ] && sdc=$(FLOW_SHIFT_SDC); fi; \
 	  name=sdc_$${kind}_$${mode}_$$corner; \
 	  echo "handoff-sdc-check: $$mode at $$corner under $$sdc"; \
@@ -119,7 +130,7 @@ handoff-sdc-check:
 	    $(call pnr,$(HANDOFF_THREADS)) flow/handoff_sdc_check.tcl > $(HANDOFF_WORK)/$$name.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/$$name.log; echo "handoff-sdc-check: FAIL in $$name"; exit 1; }; \
 	done; done; done
-	@$(PYTHON) scripts/handoff_sdc_check.py --work $(HANDOFF_WORK)
+	@$(PYTHON) scripts/handoff_sdc_check.py --work $(HANDOFF_WORK) --corners $(HANDOFF_CORNERS)
 
 # Each check above must refuse a bad copy of its view. A check that accepts one fails this target.
 # The constraints' fault reads the source's slacks of the last make handoff-check.
@@ -148,18 +159,25 @@ handoff-check-fault:
 	  --chains $(HANDOFF_FAULTS)/scan_chains.tsv --work $(HANDOFF_WORK)/scan --output $(HANDOFF_FAULTS)/ipr_scan.txt \
 	  > $(HANDOFF_FAULTS)/scan.log 2>&1; \
 	  $(call handoff_refused,the scan description,$(HANDOFF_FAULTS)/scan.log,chain 5 position 100)
+	@echo "handoff-check-fault: scan description from a netlist with one clock gate deaf to scan_en"
+	@$(PYTHON) scripts/handoff_fault.py deaf-gate --instance 'g_lane[0].u_lane.u_cg_b.u_icg' \
+	  $(HANDOFF)/ipr.v $(HANDOFF_FAULTS)/ipr.v
+	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/handoff_scan.py --netlist $(HANDOFF_FAULTS)/ipr.v \
+	  --chains $(FLOW_BUILD)/scan_chains.tsv --work $(HANDOFF_WORK)/scan_fault --output $(HANDOFF_FAULTS)/ipr_scan_gate.txt \
+	  > $(HANDOFF_FAULTS)/scan_gate.log 2>&1; \
+	  $(call handoff_refused,the scan description,$(HANDOFF_FAULTS)/scan_gate.log,do not take scan_en.*u_cg_b)
 	@echo "handoff-check-fault: extraction with one net's capacitance raised"
 	@$(PYTHON) scripts/handoff_fault.py alter-spef $(HANDOFF)/ipr_TT.spef $(HANDOFF_FAULTS)/ipr_TT.spef
 	@{ $(call handoff_spef_check,$(HANDOFF_FAULTS)/ipr_TT.spef,$(HANDOFF_SIGNOFF)/parasitics/TT.spef); } \
 	  > $(HANDOFF_FAULTS)/spef.log 2>&1; \
 	  $(call handoff_refused,the extraction,$(HANDOFF_FAULTS)/spef.log,FAIL .*ipr_TT.spef differs)
 	@echo "handoff-check-fault: stand-alone constraints with one input budget cut by 50 ps"
-	@$(PYTHON) scripts/handoff_fault.py alter-budget --cut 50 $(HANDOFF)/ipr_func.sdc $(HANDOFF_FAULTS)/ipr_func.sdc
-	@$(HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_FAULTS)/ipr_func.sdc \
+	@$(PYTHON) scripts/handoff_fault.py alter-budget --cut 50 $(HANDOFF)/ipr_func_SS.sdc $(HANDOFF_FAULTS)/ipr_func_SS.sdc
+	@$(HANDOFF_ENV) HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_FAULTS)/ipr_func_SS.sdc \
 	  HANDOFF_SLACKS=$(HANDOFF_FAULTS)/sdc_handoff_func_SS.tsv $(call pnr,$(HANDOFF_THREADS)) flow/handoff_sdc_check.tcl \
 	  > $(HANDOFF_FAULTS)/sdc_session.log 2>&1 || { tail -5 $(HANDOFF_FAULTS)/sdc_session.log; exit 1; }
 	@cp $(HANDOFF_WORK)/sdc_source_func_SS.tsv $(HANDOFF_FAULTS)/
 	@$(PYTHON) scripts/handoff_sdc_check.py --work $(HANDOFF_FAULTS) --modes func --corners SS \
 	  > $(HANDOFF_FAULTS)/sdc.log 2>&1; \
 	  $(call handoff_refused,the constraints,$(HANDOFF_FAULTS)/sdc.log,FAIL .*func SS)
-	@echo "handoff-check-fault: PASS, 5 of 5 bad copies refused"
+	@echo "handoff-check-fault: PASS, 6 of 6 bad copies refused"

@@ -81,6 +81,23 @@ def swap_chain(args):
     print(f"handoff_fault: swapped positions {args.position} and {args.position + 1} of chain {args.chain}", flush=True)
 
 
+def deaf_gate(args):
+    """Tie the scan enable of one clock gate low in a copy of the netlist, so that it shifts only when enabled."""
+    with open(args.input) as handle:
+        text = handle.read()
+    match = re.search(r"\s\\?" + re.escape(args.instance) + r"\s+\(", text)
+    if not match:
+        fail(f"{args.input} has no instance {args.instance}")
+    end = text.index(");", match.end())
+    pins = text[match.end():end]
+    tied, count = re.subn(r"\.SE\([^)]*\)", ".SE(1'b0)", pins)
+    if count != 1:
+        fail(f"instance {args.instance} has {count} SE pins")
+    with open(args.output, "w") as handle:
+        handle.write(text[:match.end()] + tied + text[end:])
+    print(f"handoff_fault: tied SE of {args.instance} low", flush=True)
+
+
 def alter_spef(args):
     """Raise the total capacitance of the first net of a SPEF file by a tenth."""
     with open(args.input) as source, open(args.output, "w") as target:
@@ -124,6 +141,9 @@ def main():
     command.add_argument("--pin", default="prs_valid")
     command.add_argument("--kind", default="hold_rising")
     command.set_defaults(action=drop_arc)
+    command = commands.add_parser("deaf-gate", help=deaf_gate.__doc__)
+    command.add_argument("--instance", required=True, help="clock gate, by its name in the netlist")
+    command.set_defaults(action=deaf_gate)
     command = commands.add_parser("alter-spef", help=alter_spef.__doc__)
     command.set_defaults(action=alter_spef)
     command = commands.add_parser("alter-budget", help=alter_budget.__doc__)

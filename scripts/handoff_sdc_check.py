@@ -6,8 +6,9 @@ import csv
 import os
 import sys
 
-# largest difference in ps: the two pick their reference register over different corners
-TOLERANCE_PS = 1.0
+# largest difference in ps: both files count from the same register's clock pin, and the slacks are
+# written to 0.01 ps
+TOLERANCE_PS = 0.05
 
 
 def read_slacks(path):
