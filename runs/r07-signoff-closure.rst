@@ -182,6 +182,15 @@ which sign-off judges from ``constraints/``. ``make handoff-check-fault``
 refused 5 of 5 bad copies. Hence ``make signoff`` ended with
 ``signoff: FAIL: handoff-check`` after every other step had passed.
 
+Correction, found after this run (commit 53ae5fd): the cause given above is
+not the one. The source constraints also count from one register's clock
+pin, the one nearest the mean arrival, but sign-off and the check load one
+corner a session, and at SS alone that is another register than the one the
+hand-off file named for all corners. The timer removes the clock path that
+the reference register shares with each port's register as common path
+pessimism, and that shared path differs between the two registers. The
+hand-off now writes one file a corner; see the release record.
+
 Mutants
 -------
 
