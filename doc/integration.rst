@@ -9,6 +9,12 @@ the run that measured it. Coordinates are in micrometres, in the block's own
 frame with the origin at the south-west corner of the die, and assume
 orientation R0.
 
+The GDS (``build/handoff/ipr.gds``, written by ``make handoff``) fills
+every row with filler and decap cells besides the taps, and has no metal
+fill, since the kit's rule deck has no density rules. Its 11 SRAMs are empty
+cells of the same names and outlines, as the kit's memories have no layout:
+merge the real memories' layouts at the top.
+
 The ports, their timing and the handshake rules are specified in *Ports and
 interface*. The clocks, resets and test modes inside the block are specified
 in *Intra prediction and reconstruction unit*.
@@ -419,7 +425,9 @@ level's. The block's signal wiring and its M7 power straps stay out of every
 channel. The LEF abstract ``views/ipr.lef`` is written by ``make handoff``
 (into ``build/handoff``, and copied into ``views/`` by ``make handoff-views``).
 It leaves the channels open on M7 for the top-level router and blocks the
-rest of M7 over the block, which carries the block's own wiring.
+rest of M7 over the block, which carries the block's own wiring. Its pins
+carry no antenna area: the kit's technology LEF defines no antenna rules,
+and sign-off has no antenna check to run in this kit, so none was computed.
 
 
 Supply and bumps
@@ -624,7 +632,11 @@ flops in order from ``scan_in[n]`` to ``scan_out[n]``, so you can take each
 flop's polarity from its position. Loading the longest
 chain takes 1,386 shift cycles, 13.86 us at 100 MHz. The scan shift
 simulation through every chain passed on the routed netlist (r07, own
-check).
+check). Writing the description also traces every scan flop's and every
+clock gate's enable back through buffers to the port: all 425 clock gates
+and every scan flop take ``scan_en`` without inversion (``make handoff`` of
+r08), and ``make handoff-check-fault`` shows this refusing a netlist with
+one clock gate's enable tied low.
 
 ``scan_en`` and ``test_mode`` are constant by case analysis in both
 signed-off modes, and no path from them is timed. You must let ``scan_en``
