@@ -644,6 +644,11 @@ settle before the first shift edge and before a capture edge. A capture
 cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a signed-off mode,
 so its timing is not checked.
 
+The Liberty views in ``views/`` model the functional mode only. For scan
+shift, time the block flat at the top from ``build/handoff/ipr.v``, the SPEF
+of the corner and ``ipr_shift_CORNER.sdc``, or take its shift slacks as
+given in section Port budgets.
+
 
 Estimates from the SRAM views
 -----------------------------
