@@ -289,7 +289,9 @@ def main():
                f"-GCODE_BITS={code_bits}", os.path.abspath(args.netlist)]
     command += models + [os.path.abspath(path) for path in args.models] + [os.path.abspath(args.tb)]
     say(TAG, f"building the simulation of {flop_count} flops in {chain_count} chains (log {build}.log)")
-    gatelevel.run(command, build + ".log", timeout=3600)
+    # The build of the routed netlist took 57.5 minutes at 4 threads beside a whole sign-off run (r07)
+    # and passed an hour with more load beside it (r08), so the bound is two hours; a hang still fails.
+    gatelevel.run(command, build + ".log", timeout=7200)
 
     # shift, with random flop contents at the start
     log = os.path.join(work, "scan_sim.log")
