@@ -90,6 +90,16 @@ area the standard-cell area in um2.
      - 0
      - 21,029
      - `r07-signoff-closure`_
+   * - r08 release 1.0, clean rebuild, release run
+     - 53ae5fd (RTL c4f19d5)
+     - sign-off --release, SIGNOFF PASS, record compared
+     - +40.9 (sign-off, extracted)
+     - 0 in both modes
+     - +10.9 (FF)
+     - 0 after detailed route
+     - 0
+     - 21,029
+     - `r08-release-1.0`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -102,7 +112,8 @@ and in its run record.
 The function checks (bench, coverage, mutants) are recorded in
 `r03-mutants`_, `r07-mutants`_ and, for the whole runs, in
 `r05-signoff-pass`_ and `r07-signoff-closure`_. ``signoff.csv`` holds the
-figures of r07, which every later whole run is compared with.
+figures of r07, which every later whole run is compared with; the release
+run r08 matched all 18 of them.
 
 .. _r01-first-synthesis: r01-first-synthesis.rst
 .. _r02-first-layout: r02-first-layout.rst
@@ -112,3 +123,4 @@ figures of r07, which every later whole run is compared with.
 .. _r06-signoff-repeat: r06-signoff-repeat.rst
 .. _r07-signoff-closure: r07-signoff-closure.rst
 .. _r07-mutants: r07-mutants.rst
+.. _r08-release-1.0: r08-release-1.0.rst
