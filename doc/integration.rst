@@ -4,8 +4,9 @@ Integration notes
 ``ipr`` is delivered as a flat hard block in ASAP7, with one supply pair, two
 asynchronous clocks and 16 scan chains. It takes the parser stream on
 its west edge and drives the deblocking filter from its east edge. Its
-layout passed the whole sign-off in run r07, and every figure below names
-the run that measured it. Coordinates are in micrometres, in the block's own
+layout passed the whole sign-off in run r07, and again as the release run
+r08 of release 1.0 on the same, byte-identical layout, with every recorded
+figure equal. Every figure below names the run that measured it. Coordinates are in micrometres, in the block's own
 frame with the origin at the south-west corner of the die, and assume
 orientation R0.
 
