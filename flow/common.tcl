@@ -64,3 +64,49 @@ proc scan_twin {master_name} {
   }
   return ""
 }
+
+# record how many spare cells a stage passed over, for the spare census
+proc record_spares_excluded {step count} {
+  global build_dir
+  file mkdir $build_dir/spares_excluded
+  set line "spares excluded: $step $count"
+  set channel [open $build_dir/spares_excluded/$step.txt w]
+  puts $channel $line
+  close $channel
+  puts $line
+}
+
+# follow a clock pin back through clock gates and buffers to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      set net ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
+      if {$net eq ""} {
+        return ""
+      }
+    }
+  }
+  return ""
+}

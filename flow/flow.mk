@@ -7,7 +7,7 @@ endif
 FLOW_BUILD := build/flow
 LANES ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_RTL = $(sort $(wildcard rtl/*.v))
+FLOW_RTL = $(sort $(wildcard base/rtl/*.v))
 FLOW_FUNC_SDC := constraints/ipr_func.sdc
 FLOW_SHIFT_SDC := constraints/ipr_shift.sdc
 FLOW_SDC_HELPER := /opt/signoff/sdc.tcl
@@ -68,7 +68,7 @@ $(FLOW_BUILD)/bumps.stamp: $(FLOW_BUILD)/pdn.odb flow-force
 signoff/ipr.bumps.toml: $(FLOW_BUILD)/bumps.stamp
 	python3 scripts/gen_bumps.py --def $(FLOW_BUILD)/pdn.def --settings flow/settings.tcl --output $@
 
-# scan swap, global placement, chain stitching, detailed placement
+# scan swap, global placement, spare cells, chain stitching, detailed placement
 place: $(FLOW_BUILD)/placed.odb
 
 $(FLOW_BUILD)/scan.stamp: $(FLOW_BUILD)/pdn.odb flow-force
@@ -83,7 +83,14 @@ $(FLOW_BUILD)/place_global.stamp: $(FLOW_BUILD)/scan.odb flow-force
 $(FLOW_BUILD)/place_global.odb: $(FLOW_BUILD)/place_global.stamp
 	$(call layout_stage,place_global,$(PLACE_THREADS),$(FLOW_FUNC_SDC))
 
-$(FLOW_BUILD)/stitched.stamp: $(FLOW_BUILD)/place_global.odb flow-force
+$(FLOW_BUILD)/spares.stamp: $(FLOW_BUILD)/place_global.odb flow-force
+	$(call content_stamp,$< flow/spares.tcl $(FLOW_COMMON),$(PNR_VERSION))
+
+$(FLOW_BUILD)/spares.odb: $(FLOW_BUILD)/spares.stamp
+	$(call layout_stage,spares,$(PNR_THREADS),$(FLOW_FUNC_SDC))
+	@grep -h "^spares:" $(FLOW_BUILD)/logs/spares.log
+
+$(FLOW_BUILD)/stitched.stamp: $(FLOW_BUILD)/spares.odb flow-force
 	$(call content_stamp,$< flow/scan_stitch.tcl $(FLOW_COMMON),$(PNR_VERSION))
 
 $(FLOW_BUILD)/stitched.odb: $(FLOW_BUILD)/stitched.stamp

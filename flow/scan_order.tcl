@@ -15,8 +15,13 @@ set domain_of [dict create]
 set branch_of [dict create]
 set leaves [dict create]
 set flop_count 0
+set spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   set net [[$inst findITerm CLK] getNet]
   set leaf [$net getName]
   if {![dict exists $domain_of $leaf]} {
@@ -187,6 +192,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set kept {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   if {[$inst isDoNotTouch]} {
     $inst setDoNotTouch 0
     lappend kept $inst
@@ -298,6 +304,7 @@ for {set pass 0} {$pass < 16} {incr pass} {
   set idle {}
   foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
@@ -316,6 +323,7 @@ puts "scan order: $removed buffers of the old links removed"
 # drop scan nets that no longer reach a load
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} continue
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
   [$inst findITerm QN] disconnect
@@ -330,5 +338,6 @@ global_connect
 detailed_placement
 check_placement -verbose
 puts "scan order: $flop_count flops in $scan_chains chains, $latch_count lock-up latches"
+record_spares_excluded scan_order $spares
 
 save_stage scan_order

@@ -2,44 +2,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage place_global 0
+load_stage spares 0
 set block [ord::get_db_block]
 set die [$block getDieArea]
-
-# follow a clock pin back through clock gates and buffers to its port
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } else {
-      set net ""
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set net [$iterm getNet]
-          break
-        }
-      }
-      if {$net eq ""} {
-        return ""
-      }
-    }
-  }
-  return ""
-}
 
 # rank a place on a Hilbert curve over the die, so that neighbours in a chain are neighbours on the die
 proc hilbert_index {x y} {
@@ -64,8 +29,13 @@ proc hilbert_index {x y} {
 set flops [dict create clk_core {} clk_prs {}]
 set width [$die dx]
 set height [$die dy]
+set spares 0
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $flops $clock]} {
     error "scan stitch: [$inst getName] is clocked from '$clock'"
@@ -195,5 +165,6 @@ foreach clock {clk_prs clk_core} {
   }
 }
 close $description
+record_spares_excluded scan_stitch $spares
 
 save_stage stitched

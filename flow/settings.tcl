@@ -59,3 +59,35 @@ set prs_chains {0 1}
 # so that the leaves of one bin can follow the shortest path.
 set scan_arrival_bin 3.0
 set lockup_latch DLLx1_ASAP7_75t_R
+
+# spare cells
+# Each cluster holds what a late control or enable fix needs: the basic gates, a scan flop of
+# the type that the scan swap uses, a clock gate, a buffer and a hold cell, with a tie-low that
+# holds every input and a tie-high for the fix to use. A 25 um grid leaves every register within
+# about 25 um of a cluster, and four more clusters stand beside the control logic on the free
+# clock.
+set spare_pitch 25.0
+set spare_cells {
+  inv INVx2_ASAP7_75t_L
+  nand2 NAND2x1_ASAP7_75t_L
+  nor2 NOR2x1_ASAP7_75t_L
+  aoi21 AOI21x1_ASAP7_75t_L
+  oai21 OAI21x1_ASAP7_75t_L
+  and2 AND2x2_ASAP7_75t_L
+  or2 OR2x2_ASAP7_75t_L
+  xor2 XOR2x1_ASAP7_75t_L
+  flop SDFHx1_ASAP7_75t_R
+  icg ICGx1_ASAP7_75t_L
+  buf BUFx4_ASAP7_75t_L
+  hold HB1xp67_ASAP7_75t_L
+}
+set spare_ties {
+  tielo TIELOx1_ASAP7_75t_L
+  tiehi TIEHIx1_ASAP7_75t_L
+}
+set spare_branch_offset 6.0
+set spare_groups {
+  parse {u_parse.*}
+  fifo_read {u_afifo.rd_* u_afifo.out_valid* u_afifo.u_sync_wr.*}
+  seq {u_seq.*}
+}
