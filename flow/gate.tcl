@@ -17,6 +17,24 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
 set channel [open $reports/gate_setup_$mode.txt]
 set text [string trim [read $channel]]
 close $channel
+
+# pass over the spare flops, whose clock pins are tied low on purpose
+set kept {}
+set spare_pins 0
+set unclocked 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*spare_[^/ ]+/CLK$} $line]} {
+    incr spare_pins
+  } elseif {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> unclocked]} {
+  } else {
+    lappend kept $line
+  }
+}
+if {$unclocked != $spare_pins} {
+  lappend kept "Warning: There are $unclocked unclocked register/latch pins, $spare_pins of them spare flops."
+}
+puts "gate: $spare_pins spare flop clock pins tied low, passed over"
+set text [string trim [join $kept "\n"]]
 if {$text ne ""} {
   puts "gate: FAIL $mode leaves gaps:\n$text"
   incr faults
