@@ -1198,6 +1198,60 @@ block, starting at the west edge of the die. At the M7 pitch of 0.064 um that
 is 64 of every 192 tracks. The block's own wiring and power stay out of these
 channels, and its LEF leaves them open.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry clusters of spare cells, so that a late logic or timing
+fix can be made in the metal layers alone. A cluster holds the cells that a
+late control or enable fix needs, all fixed and abutting in one row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - type
+     - cell
+     - use
+   * - ``inv``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``and2``,
+       ``or2``, ``xor2``
+     - INVx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2, XOR2x1 (LVT)
+     - a changed enable, wake or select term
+   * - ``flop``
+     - SDFHx1 (RVT), the scan swap's flop
+     - a register added by the fix
+   * - ``icg``
+     - ICGx1 (LVT)
+     - a clock gate added by the fix
+   * - ``buf``, ``hold``
+     - BUFx4, HB1xp67 (LVT)
+     - a long new wire, or a hold miss on it
+   * - ``tielo``, ``tiehi``
+     - TIELOx1, TIEHIx1 (LVT)
+     - the tie of the cluster's inputs, and a constant for the fix
+
+Every input of a cluster is tied to its tie-low cell's output, never straight
+to a rail, and every output is open. Sizing, buffering and repair leave the
+gates, ties and hold cell alone. The flop and the clock gate are not kept from
+change, because a kept flop stops the clock tree builder. Their clock, data,
+scan and enable pins are tied, so no tree reaches them. Spare instances are
+named ``spare_<cluster>_<type>``. The scan stitch, the scan order, the flow's
+endpoint gate, the scan check, the hold census and the targets check pass
+over them by that name and print how many they passed over.
+
+The clusters stand on a grid of 13 columns by 9 lines over the core
+(24.2 x 23.2 um), one on the free row span nearest to each grid point. A
+point with no row span within 12 um (under the macros) gets none, which
+leaves 96 grid clusters. Four more stand beside the logic on the free clock,
+whose enables a fix is most likely to touch: the packet decoder, the FIFO read
+side, the sequencer (each at the mean place of its cells after global
+placement) and the branch enable flops (6 um west of the middle of the core
+registers, beside the column that the clock tree stage builds). The grid
+leaves every register within about 25 um (Manhattan) of a cluster.
+
+A cluster is 6.26 um wide and takes 1.69 um2. The 100 clusters hold 1,400
+cells (1,200 without the ties), about 1% of the placed cells, and 169 um2.
+The starting utilization is 45.9% without them and 46.2% with them.
+
 
 Power grid and bumps
 --------------------

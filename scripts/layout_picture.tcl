@@ -57,6 +57,15 @@ proc draw_picture {kind picture width} {
         regexp {\.u_([a-z]+[0-9]*)\.u_mem$} $name -> label
         gui::add_label $x $y [string toupper $label] center white 10
       }
+
+      # mark the spare cell clusters
+      set spares 0
+      foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        gui::highlight_inst [$inst getName] 1
+        incr spares
+      }
+      puts "picture: $spares spare cells marked"
     }
     routed {
       # signal and clock wires, the supply mesh hidden
