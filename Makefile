@@ -26,6 +26,7 @@ help:
 	@echo "make ir-maps     pictures of both rails' static drop from the last whole sign-off run"
 	@echo "make check-faults  each own check run on a bad input, which it must refuse"
 	@echo "make mutant-proofs  property proofs of the mutants that no port can show (and mutant-proofs-fault)"
+	@echo "make wake-proof  proof of the sequencer and store branch lead (and wake-proof-fault)"
 	@echo "make handoff     GDS, netlists, SPEF, LEF, Liberty, SDC and scan description in build/handoff"
 	@echo "make handoff-views  copy the built LEF and Liberty into views/ for commit"
 
@@ -52,7 +53,7 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS)
 
-ci: model-test cases-check function flow-ci early
+ci: model-test cases-check function wake-proof wake-proof-fault flow-ci early
 	@echo "ci: all steps passed"
 
 test: ci
