@@ -130,6 +130,16 @@ area the standard-cell area in um2.
      - 0
      - 20,031
      - `r11-release-1.1`_
+   * - r12 release 1.1 rebuilt, clean checkout (sign-off)
+     - 38db7e7
+     - GDS, make signoff with every own check
+     - +37.4
+     - 0
+     - +1.3 (FF, shift)
+     - 0 after detailed route
+     - 0
+     - 20,031
+     - README, Status
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
