@@ -20,6 +20,20 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port -net_name ${port}_buffered
 }
 
+# keep each port on its own buffer
+# Timing repair may otherwise remove a port buffer, or put a rebuffer or a hold cell straight on
+# the port net beside other logic, which sign-off refuses. The clock ports stay free for the
+# tree builder.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {clk_core clk_prs}} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+puts "placed: $port_nets port nets kept from repair"
+
 # build buffer trees and repair slew
 # The scan enable is held constant by case analysis in functional mode, so its net is named here
 # to get a tree like every other high-fanout net.
