@@ -7,7 +7,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
 
-# free spans of each row, with fixed cells and every blockage taken out
+# free spans of each row, with fixed cells and hard blockages taken out
+# The soft blockages in the macro pin channels hold registers too, so clusters may stand there.
 proc cut_span {spans x1 x2} {
   set kept {}
   foreach span $spans {
@@ -51,6 +52,7 @@ foreach inst [$block getInsts] {
   block_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   block_area [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
