@@ -66,7 +66,7 @@ test: ci
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/logs/signoff_run.log
 SIGNOFF_STEPS = handoff signoff-parallel handoff-check ir-maps doc-picture handoff-check-fault
-SIGNOFF_OWN_STEPS = checks-sim checks-power layout-check hold-check check-faults
+SIGNOFF_OWN_STEPS = checks-sim checks-power layout-check hold-check spare-check check-faults
 
 signoff:
 	$(MAKE) --no-print-directory finish gds

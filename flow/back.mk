@@ -7,7 +7,7 @@ LAYOUT_SIGNOFF_JOBS ?= 8
 FLOW_BACK_COMMON := $(FLOW_COMMON) flow/corners.tcl $(PNR_HOOKS) $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC) $(FLOW_SDC_HELPER)
 FLOW_PICTURES := $(FLOW_BUILD)/pictures
 
-.PHONY: clock-tree scan-order cts route-global route-detail eco finish gds pictures doc-picture layout-check layout-signoff
+.PHONY: clock-tree scan-order cts route-global route-detail eco finish gds pictures doc-picture layout-check layout-signoff base-fingerprint
 
 # clock trees of both clocks
 clock-tree: $(FLOW_BUILD)/clock_tree.odb
@@ -114,9 +114,16 @@ doc-picture:
 
 # floorplan, pin, layer and scan targets held against the routed layout
 layout-check: $(FLOW_BUILD)/final.def
+	@rm -f $(FLOW_BUILD)/spares_excluded/check_floorplan.txt
 	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --floorplan-def $(FLOW_BUILD)/scan.def \
 	  --chains $(FLOW_BUILD)/scan_chains_final.tsv --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 # whole sign-off of the routed layout, alone on the machine
 layout-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS)
+
+# fingerprint of the routed base, which an ECO's sign-off compares with the committed one
+base-fingerprint: $(FLOW_BUILD)/base_fingerprint.txt
+
+$(FLOW_BUILD)/base_fingerprint.txt: $(FLOW_BUILD)/final.def scripts/base_fingerprint.py
+	python3 scripts/base_fingerprint.py --def $< --output $@

@@ -11,9 +11,9 @@ FAULT_SPEF ?= $(or $(shell sed -n 's/^parasitics: extracted //p' $(CHECKS_BUILD)
 FAULT_PLACED_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 
 FAULTS = fault-floorplan-chain fault-floorplan-pin fault-scan-skip fault-scan-invert fault-scan-lockup-missing \
-  fault-scan-lockup-sync fault-scan-gate fault-xprop-reset fault-xprop-rtl fault-bench-clip fault-loop-figure \
-  fault-idle-sram fault-slvt fault-gating fault-ir-line fault-ir-nan fault-ir-rail fault-ir-cut fault-power \
-  fault-hold-open
+  fault-scan-lockup-sync fault-scan-gate fault-unchained-flop fault-xprop-reset fault-xprop-rtl fault-bench-clip \
+  fault-loop-figure fault-idle-sram fault-slvt fault-gating fault-ir-line fault-ir-nan fault-ir-rail fault-ir-cut \
+  fault-power fault-hold-open fault-spare-missing
 
 .PHONY: check-faults $(FAULTS)
 
@@ -44,7 +44,7 @@ fault-floorplan-chain:
 	@set -o pipefail; $(FAULT_EDIT) swap-chain $(FAULT_PLACED_CHAINS) $(FAULT_DIR)/scan_chains.tsv | sed 's/^fault: /check-faults:   /'
 	@python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/placed.def --floorplan-def $(FLOW_BUILD)/scan.def \
 	  --chains $(FAULT_DIR)/scan_chains.tsv --settings flow/settings.tcl --platform $(PLATFORM_DIR) \
-	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  --excluded $(FAULT_DIR)/spares_excluded/check_floorplan.txt > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,FAIL  every chain linked from scan_in to scan_out.*chain 5:)
 
 # floorplan check: a scan input placed on the west edge
@@ -127,6 +127,24 @@ fault-scan-gate:
 	  grep "^scan: description matches" $(FAULT_DIR)/check.log | sed 's/^/check-faults:   accepted: /'; \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^scan: mismatch: (scan_out\[[01]\]|flop [0-9]+ .chain [01] )); \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^scan: error: simulation ended with \[.SCAN FAIL.\])
+
+# scan shift: a flop that is no spare left out of chain 5, in the netlist and the description alike
+# The chain stays valid, so only the rule that every register but the spares is scanned can refuse it.
+fault-unchained-flop: FAULT_DIR = $(FAULTS_BUILD)/scan_shift/unchained
+fault-unchained-flop:
+	@echo "check-faults: $@: scan shift on a netlist with a flop left out of chain 5"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_ENV) $(FAULT_EDIT) unchain-flop --chains $(CHECK_CHAINS) --chains-output $(FAULT_DIR)/scan_chains.tsv \
+	  $(CHECK_NETLIST) $(FAULT_DIR)/final.v | sed 's/^fault: /check-faults:   /'
+	@$(FAULT_ENV) $(PYTHON) scripts/scan_shift.py --netlist $(FAULT_DIR)/final.v --chains $(FAULT_DIR)/scan_chains.tsv \
+	  --work $(FAULT_DIR)/work --threads $(CHECKS_THREADS) \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  grep -q "^scan: description matches" $(FAULT_DIR)/check.log \
+	  || { echo "check-faults: FAIL: the description was refused, see $(FAULT_DIR)/check.log"; \
+	  tail -3 $(FAULT_DIR)/check.log; exit 1; }; \
+	  grep "^spares excluded: scan_shift [0-9]*$$" $(FAULT_DIR)/check.log | sed 's/^/check-faults:   /' | grep . \
+	  || { echo "check-faults: FAIL: the check counted no spare flops, see $(FAULT_DIR)/check.log"; exit 1; }; \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^scan: error: 1 flop is in no chain. for example [^ ]+ .SDFH)
 
 # unknown outputs: the core reset synchronizer with its reset tied inactive
 fault-xprop-reset: FAULT_DIR = $(FAULTS_BUILD)/xprop/reset
@@ -289,3 +307,14 @@ fault-hold-open:
 	@$(FAULT_ENV) $(PYTHON) scripts/hold_buffers.py --netlist $(FAULT_DIR)/final.v --work $(FAULT_DIR)/work \
 	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^hold: error: buffer hold[0-9]+ .[A-Za-z0-9_]+. drives nothing)
+
+# spare census: one spare taken out of its cluster in a copy of the final DEF
+fault-spare-missing: FAULT_DIR = $(FAULTS_BUILD)/spare_census/missing
+fault-spare-missing:
+	@echo "check-faults: $@: spare census on a layout with a spare NAND2 taken out of a grid cluster"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) drop-spare $(SPARE_DEF) $(FAULT_DIR)/final.def | sed 's/^fault: /check-faults:   /'
+	@$(SPARE_CENSUS) --def $(FAULT_DIR)/final.def --report $(FAULT_DIR)/census.txt \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^spares: refused: cluster g[0-9]+_[0-9]+ misses nand2 ); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^SPARES FAIL: .*1 spare missing from its cluster)

@@ -9,6 +9,9 @@ import re
 import sys
 import tomllib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_census import is_spare, record_excluded  # noqa: E402
+
 # targets of the specification
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
@@ -173,6 +176,8 @@ def main():
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
     parser.add_argument("--platform", required=True, help="platform folder with the LEF files")
     parser.add_argument("--limits", default="signoff/ipr.limits.toml", help="sign-off limits with the die-area goal")
+    parser.add_argument("--excluded", help="file for the count of spare flops passed over "
+                                           "(default spares_excluded/check_floorplan.txt beside the DEF)")
     args = parser.parse_args()
 
     check = Check()
@@ -385,9 +390,14 @@ def main():
     unnamed = sorted(latches - set(lockups.values()))
     check.expect(not unnamed, f"{len(latches)} latches placed, each named as the lock-up latch of a chain link" +
                  (": not " + ", ".join(unnamed[:3]) if unnamed else ""))
-    scanned = sum(len(members) for members in chains.values())
-    scan_flops = sum(1 for master, location in design.components.values() if master.startswith("SDFH"))
-    check.expect(scanned == scan_flops, f"{scanned} of {scan_flops} scan flops on a chain")
+    # every scan flop on a chain, the spare flops passed over
+    scanned = sum(1 for members in chains.values() for position, name in members if not is_spare(name))
+    scan_flops = [name for name, (master, location) in design.components.items() if master.startswith("SDFH")]
+    spares = sum(1 for name in scan_flops if is_spare(name))
+    record_excluded("check_floorplan", spares, args.excluded or
+                    os.path.join(os.path.dirname(os.path.abspath(args.def_file)), "spares_excluded", "check_floorplan.txt"))
+    check.expect(scanned == len(scan_flops) - spares,
+                 f"{scanned} of {len(scan_flops) - spares} scan flops on a chain, {spares} spare flops passed over")
 
     if check.failures:
         print(f"check_floorplan: FAIL, {check.failures} checks failed")

@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gatelevel  # noqa: E402
 from gatelevel import CheckError, fail, say  # noqa: E402
+from spare_census import is_spare, record_excluded  # noqa: E402
 
 TAG = "targets"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
@@ -47,22 +48,30 @@ class Results:
 
 def vt_share(module, results):
     counts = {"L": 0, "R": 0, "SL": 0}
-    for master, _, _ in module.instances:
+    spares = 0
+    for master, name, _ in module.instances:
         match = VT.search(master)
-        if match and not PHYSICAL.match(master):
+        if not match or PHYSICAL.match(master):
+            continue
+        if is_spare(name):
+            spares += 1
+        else:
             counts[match.group(1)] += 1
     total = sum(counts.values())
     if total == 0:
         fail("the netlist holds no standard cell")
     share = 100.0 * counts["SL"] / total
     results.add("slvt_share_pct", f"{share:.1f}", f"<= {SLVT_MAX_PCT:.0f}", share <= SLVT_MAX_PCT,
-                f"{counts['SL']} SLVT, {counts['L']} LVT, {counts['R']} RVT of {total} cells")
+                f"{counts['SL']} SLVT, {counts['L']} LVT, {counts['R']} RVT of {total} cells, "
+                f"{spares} spare cells left out")
 
 
 def gated_share(module, connectivity, directions, results):
     flops = [(master, name) for master, name, _ in module.instances
              if "CLK" in directions.get(master, {}) and not CLOCK_GATE.match(master)
              and directions[master].get("CLK") == "input"]
+    spares = sum(1 for _, name in flops if is_spare(name))
+    flops = [(master, name) for master, name in flops if not is_spare(name)]
     if not flops:
         fail("the netlist holds no flop")
     gated = 0
@@ -85,7 +94,7 @@ def gated_share(module, connectivity, directions, results):
             fail(f"clock path of {name} does not end")
     share = 100.0 * gated / len(flops)
     results.add("gated_flops_pct", f"{share:.1f}", f">= {GATED_MIN_PCT:.0f}", share >= GATED_MIN_PCT,
-                f"{gated} of {len(flops)} flops behind a clock gate")
+                f"{gated} of {len(flops)} flops behind a clock gate, {spares} spare flops left out")
 
 
 def read_power(path, netlist_digest, spef):
@@ -271,6 +280,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--summary", help="table of the results to write")
     parser.add_argument("--only", choices=["power"], help="check this group of targets alone")
+    parser.add_argument("--excluded", help="file for the count of spare cells passed over "
+                                           "(default WORK/spares_excluded/check_targets.txt)")
     args = parser.parse_args()
 
     results = Results()
@@ -283,8 +294,12 @@ def main():
     except CheckError as error:
         results.error("netlist", "readable", str(error))
 
+    # spare cells, which the Vt share and the gated share leave out
     checks = []
     if module is not None:
+        spares = sum(1 for _, name, _ in module.instances if is_spare(name))
+        record_excluded("check_targets", spares,
+                        args.excluded or os.path.join(args.work, "spares_excluded", "check_targets.txt"))
         directions = gatelevel.cell_directions(os.path.join(args.work, "cells"))
         connectivity = gatelevel.Connectivity(module, directions)
         macros = sum(1 for master, _, _ in module.instances if master.startswith("fakeram"))

@@ -15,6 +15,9 @@ CHECK_FLOORPLAN_DEF ?= $(FLOW_BUILD)/scan.def
 CHECK_SYNTH ?= $(FLOW_BUILD)/synth.v
 CHECK_SDC ?= constraints/ipr_func.sdc
 
+# counts of the spare cells that each check passes over, for the spare census
+SPARES_EXCLUDED ?= $(CHECKS_BUILD)/spares_excluded
+
 # four-state simulator from tools.mk, with placeholders that the scripts fill in
 CHECK_SIM = $(call sim_four_state,{files},{top})
 
@@ -49,8 +52,10 @@ checks-power:
 # shift through every chain of the final netlist
 scan-check:
 	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(SPARES_EXCLUDED)/scan_shift.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --netlist $(CHECK_NETLIST) \
-	  --chains $(CHECK_CHAINS) --work $(CHECKS_BUILD)/scan --threads $(CHECKS_THREADS)
+	  --chains $(CHECK_CHAINS) --work $(CHECKS_BUILD)/scan --threads $(CHECKS_THREADS) \
+	  --excluded $(SPARES_EXCLUDED)/scan_shift.txt
 
 # no unknown control output after reset, on the RTL and the synthesized netlist
 xprop-check:
@@ -87,10 +92,12 @@ power-runs:
 # targets of the statement of work that sign-off does not judge
 target-check:
 	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(SPARES_EXCLUDED)/check_targets.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/check_targets.py --netlist $(CHECK_NETLIST) \
 	  --spef '$(CHECK_SPEF)' --floorplan-def $(CHECK_FLOORPLAN_DEF) --power-dir $(CHECKS_BUILD)/power \
 	  --idle-log $(CHECKS_BUILD)/activity/idle.log --loop-log $(CHECKS_BUILD)/bench/chain4.log \
-	  --work $(CHECKS_BUILD)/targets --summary $(CHECKS_BUILD)/targets.tsv
+	  --work $(CHECKS_BUILD)/targets --summary $(CHECKS_BUILD)/targets.tsv \
+	  --excluded $(SPARES_EXCLUDED)/check_targets.txt
 
 # hold buffers by class and by clock relation of their scan links, against the aims of release 1.1
 HOLD_AIM_SCAN ?= 1500
@@ -100,10 +107,29 @@ HOLD_BUILD = $(CHECKS_BUILD)/hold
 .PHONY: hold-check
 hold-check:
 	@mkdir -p $(HOLD_BUILD)
-	@rm -f $(HOLD_BUILD)/hold_buffers.txt $(HOLD_BUILD)/hold_buffers.tsv
+	@rm -f $(HOLD_BUILD)/hold_buffers.txt $(HOLD_BUILD)/hold_buffers.tsv $(SPARES_EXCLUDED)/hold_buffers.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py --netlist $(CHECK_NETLIST) \
 	  --def $(FLOW_BUILD)/final.def --work $(HOLD_BUILD) --report $(HOLD_BUILD)/hold_buffers.txt \
-	  --tsv $(HOLD_BUILD)/hold_buffers.tsv --aim-scan $(HOLD_AIM_SCAN) --aim-total $(HOLD_AIM_TOTAL)
+	  --tsv $(HOLD_BUILD)/hold_buffers.tsv --aim-scan $(HOLD_AIM_SCAN) --aim-total $(HOLD_AIM_TOTAL) \
+	  --excluded $(SPARES_EXCLUDED)/hold_buffers.txt
+
+# spare cell clusters of the final layout, and the spare cells that every other step passed over
+# The layout check writes its count beside the DEF that it reads, and the scan description in its
+# own work folder. SPARE_USED names a file of the spares that an ECO has used, one a line.
+SPARE_DEF ?= $(FLOW_BUILD)/final.def
+SPARE_TABLE ?= $(FLOW_BUILD)/spares.tsv
+SPARE_USED ?=
+SPARE_EXCLUSIONS = $(FLOW_BUILD)/spares_excluded/scan_stitch.txt $(FLOW_BUILD)/spares_excluded/scan_order.txt \
+  $(FLOW_BUILD)/spares_excluded/check_floorplan.txt $(SPARES_EXCLUDED)/scan_shift.txt \
+  $(HANDOFF_WORK)/scan/spares_excluded/handoff_scan.txt $(SPARES_EXCLUDED)/hold_buffers.txt \
+  $(SPARES_EXCLUDED)/check_targets.txt
+SPARE_CENSUS = $(PYTHON) scripts/spare_census.py --settings flow/settings.tcl --table $(SPARE_TABLE) \
+  --platform $(PLATFORM_DIR) $(if $(SPARE_USED),--used $(SPARE_USED)) --exclusions $(SPARE_EXCLUSIONS)
+
+.PHONY: spare-check
+spare-check:
+	@mkdir -p $(CHECKS_BUILD)
+	$(SPARE_CENSUS) --def $(SPARE_DEF) --report $(CHECKS_BUILD)/spares.txt
 
 # the power checks must refuse a missing SPEF and power from estimated wires
 # Run after power-runs. It passes only when both bad inputs are refused.

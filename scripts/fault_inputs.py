@@ -57,14 +57,15 @@ def set_pin(text, name, pin, net):
 
 
 def tie_high(text):
-    match = re.search(r"\bTIEHI\w*\s+\S+\s*\(\s*\.H\(\s*%s\s*\)" % NET, text)
+    match = re.search(r"\bTIEHI\w*\s+(?!spare_)\S+\s*\(\s*\.H\(\s*%s\s*\)" % NET, text)
     if not match:
         raise FaultError("no tie-high cell")
     return match.group(1)
 
 
+# a tie of the logic, never a spare cluster's, whose net must reach its own cluster alone
 def tie_low(text):
-    match = re.search(r"\bTIELO\w*\s+\S+\s*\(\s*\.L\(\s*%s\s*\)" % NET, text)
+    match = re.search(r"\bTIELO\w*\s+(?!spare_)\S+\s*\(\s*\.L\(\s*%s\s*\)" % NET, text)
     if not match:
         raise FaultError("no tie-low cell")
     return match.group(1)
@@ -149,6 +150,68 @@ def skip_scan(args):
     write(args.output, text)
     say(f"chain {args.chain}: SI of {order[args.position]} taken from {before.strip()} in place of {old.strip()}, "
         f"so {order[args.position - 1]} drops out of the chain")
+
+
+def unchain_flop(args):
+    rows = description_rows(args.chains)
+    order = chain_members(args.chains)[args.chain]
+    lockups = {int(row[2]): row[4] for row in rows if int(row[0]) == args.chain}
+    text = read(args.input)
+
+    # a flop whose neighbours share its clock net and whose links hold no lock-up latch, so that
+    # the shorter chain stays a valid one
+    def clock_net(name):
+        start, end = statement(text, name)
+        return pin_net(text[start:end], "CLK").group(1).strip()
+
+    found = None
+    for position in range(max(1, args.position), len(order) - 1):
+        flop = order[position]
+        if flop.startswith("spare_") or lockups[position] != "-" or lockups[position + 1] != "-":
+            continue
+        if clock_net(order[position - 1]) == clock_net(flop) == clock_net(order[position + 1]):
+            found = position
+            break
+    if found is None:
+        raise FaultError(f"chain {args.chain} has no flop from position {args.position} on between two "
+                         f"flops of its own clock net")
+    flop = order[found]
+
+    # the next flop takes its scan input from this flop's scan input net
+    start, end = statement(text, flop)
+    before = pin_net(text[start:end], "SI").group(1)
+    text, old = set_pin(text, order[found + 1], "SI", before)
+    write(args.output, text)
+
+    # the description without the flop, the later positions moved up
+    kept = []
+    for row in rows:
+        if int(row[0]) == args.chain and int(row[2]) >= found:
+            if int(row[2]) == found:
+                continue
+            row[2] = str(int(row[2]) - 1)
+        kept.append(row)
+    write_description(args.chains_output, kept)
+    say(f"chain {args.chain}: {flop} at position {found} left out, SI of {order[found + 1]} taken from "
+        f"{before.strip()} in place of {old.strip()}, and the description lists the chain without it")
+
+
+def drop_spare(args):
+    text = read(args.input)
+    pattern = re.compile(r"^\s*- (spare_%s_%s) (\S+) [^;]*;\n" % (args.cluster, re.escape(args.type)), re.MULTILINE)
+    components = re.search(r"^COMPONENTS (\d+) ;", text, flags=re.MULTILINE)
+    match = pattern.search(text, components.end()) if components else None
+    if not match:
+        raise FaultError(f"no spare {args.type} in a cluster matching {args.cluster} in {args.input}")
+    name = match.group(1)
+
+    # take the component out, with its pins on every net
+    text = text[:match.start()] + text[match.end():]
+    count = int(components.group(1))
+    text = text[:components.start()] + f"COMPONENTS {count - 1} ;" + text[components.end():]
+    text, pins = re.subn(r" \( %s \S+ \)" % re.escape(name), "", text)
+    write(args.output, text)
+    say(f"{name} ({match.group(2)}) taken out of the layout, with {pins} pins on its nets")
 
 
 def invert_link(args):
@@ -268,7 +331,10 @@ def slvt(args):
 
 
 def ungate(args):
+    # leave the spare clock gates, whose output is open
     def buffer(match):
+        if match.group(2).startswith("spare_"):
+            return match.group(0)
         body = match.group(3)
         clock = pin_net(body, "CLK").group(1)
         gated = pin_net(body, "GCLK").group(1)
@@ -276,10 +342,11 @@ def ungate(args):
 
     text, count = re.subn(r"\bICG\w*_ASAP7_75t_(\w+)\s+(\\\S+ |\S+ )\s*\((.*?)\);", buffer, read(args.input),
                           flags=re.DOTALL)
-    if not count:
+    spares = len(re.findall(r"\bICG\w*_ASAP7_75t_\w+\s+spare_", text))
+    if count == spares:
         raise FaultError("no clock gate")
     write(args.output, text)
-    say(f"{count} clock gates replaced by buffers")
+    say(f"{count - spares} clock gates replaced by buffers, {spares} spare clock gates left")
 
 
 # faults of the RTL
@@ -316,6 +383,18 @@ def main():
     command.add_argument("--chains", required=True)
     command.add_argument("--chain", type=int, default=5)
     command.add_argument("--position", type=int, default=10)
+
+    command = commands.add_parser("unchain-flop")
+    command.set_defaults(run=unchain_flop)
+    command.add_argument("--chains", required=True)
+    command.add_argument("--chains-output", required=True)
+    command.add_argument("--chain", type=int, default=5)
+    command.add_argument("--position", type=int, default=10)
+
+    command = commands.add_parser("drop-spare")
+    command.set_defaults(run=drop_spare)
+    command.add_argument("--cluster", default=r"g\d\d_\d\d", help="pattern of the cluster name")
+    command.add_argument("--type", default="nand2")
 
     command = commands.add_parser("invert-link")
     command.set_defaults(run=invert_link)

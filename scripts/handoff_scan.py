@@ -11,6 +11,7 @@ import gatelevel  # noqa: E402
 from gatelevel import fail, say  # noqa: E402
 from scan_shift import (CLOCK_GATE, SCAN_FLOP, clock_branch, clock_root, compare_lockups, enable_root,  # noqa: E402
                         link_latches, lockup_faults, lockup_summary, read_description, trace_chain)
+from spare_census import is_spare, record_excluded  # noqa: E402
 
 TAG = "handoff_scan"
 SCAN_ENABLE = "scan_en"
@@ -49,6 +50,9 @@ HEADER = """\
 #   lockup FROM TO INSTANCE CELL CLOCK BRANCH
 # The latch stands between the flops at positions FROM and TO. CLOCK is its clock port, and BRANCH
 # the branch clock gate that it shares with the flop at FROM, or - where no branch gate stands.
+#
+# The spare flops and clock gates (instances named spare_*) are in no chain. Their inputs, the
+# scan enable included, are tied low until an ECO uses them.
 """
 
 
@@ -60,6 +64,8 @@ def main():
     parser.add_argument("--top", default="ipr")
     parser.add_argument("--work", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--excluded", help="file for the count of spare flops and clock gates passed over "
+                                           "(default WORK/spares_excluded/handoff_scan.txt)")
     args = parser.parse_args()
 
     # netlist and pin directions
@@ -122,10 +128,14 @@ def main():
     say(TAG, f"{latch_count} lock-up latches on {crossings} links between clock branches, each on its launching "
              f"flop's clock and named by the layout")
 
-    # every scan flop and clock gate takes the scan enable, active high
+    # every scan flop and clock gate but the spare cells takes the scan enable, active high
     wrong = []
     gates = 0
+    spares = 0
     for master, name, pins in module.instances:
+        if is_spare(name) and (SCAN_FLOP.match(master) or CLOCK_GATE.match(master)):
+            spares += 1
+            continue
         if SCAN_FLOP.match(master) and enable_root(connectivity, name) != SCAN_ENABLE:
             wrong.append(name)
         if CLOCK_GATE.match(master):
@@ -144,9 +154,12 @@ def main():
                 bit = connectivity.pin_bit(driver[1], "A")
             if not (driver and driver[0] == "port" and driver[1] == SCAN_ENABLE and parity == 0):
                 wrong.append(name)
+    record_excluded("handoff_scan", spares,
+                    args.excluded or os.path.join(args.work, "spares_excluded", "handoff_scan.txt"))
     if wrong:
         fail(f"{len(wrong)} scan flops or clock gates do not take {SCAN_ENABLE} directly, for example {wrong[:5]}")
-    say(TAG, f"every scan flop and all {gates} clock gates take {SCAN_ENABLE}, active high")
+    say(TAG, f"every scan flop and all {gates} clock gates take {SCAN_ENABLE}, active high, "
+             f"{spares} spare flops and clock gates passed over")
 
     # the description
     masters = {name: master for master, name, pins in module.instances}

@@ -14,6 +14,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gatelevel  # noqa: E402
 from gatelevel import fail, say  # noqa: E402
+from spare_census import is_spare, record_excluded  # noqa: E402
 
 TAG = "hold"
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
@@ -367,6 +368,8 @@ def main():
     parser.add_argument("--tsv", help="table as tab-separated values")
     parser.add_argument("--aim-scan", type=int, help="most hold buffers on scan links")
     parser.add_argument("--aim-total", type=int, help="most hold buffers in all")
+    parser.add_argument("--excluded", help="file for the count of spare cells passed over "
+                                           "(default WORK/spares_excluded/hold_buffers.txt)")
     args = parser.parse_args()
     if (args.aim_scan is None) != (args.aim_total is None):
         fail("--aim-scan and --aim-total go together")
@@ -383,10 +386,19 @@ def main():
     say(TAG, f"{len(module.instances)} instances, areas of {len(areas)} cells from Liberty "
              f"({time.time() - start:.0f} s)")
 
+    # spare cells, whose hold cells and buffers are no repair and whose flops are in no scan link
+    spares = [(master, name) for master, name, _ in module.instances if is_spare(name)]
+    spare_buffers = sum(1 for master, _ in spares if BUFFER.match(master))
+    spare_flops = sum(1 for master, _ in spares if SCAN_FLOP.match(master))
+    say(TAG, f"{len(spares)} spare cells passed over, {spare_buffers} of them hold cells or buffers and "
+             f"{spare_flops} scan flops")
+    record_excluded("hold_buffers", len(spares),
+                    args.excluded or os.path.join(args.work, "spares_excluded", "hold_buffers.txt"))
+
     # hold buffers, each a buffer or a hold cell with a Liberty area
     holds = []
     for master, name, _ in module.instances:
-        if not is_hold(name):
+        if is_spare(name) or not is_hold(name):
             continue
         if not BUFFER.match(master):
             fail(f"instance {name} is named as a hold buffer but is a {master}")
@@ -436,7 +448,7 @@ def main():
     links = []
     link_of_hold = {}
     for master, name, _ in module.instances:
-        if not SCAN_FLOP.match(master):
+        if not SCAN_FLOP.match(master) or is_spare(name):
             continue
         launch, link_holds = census.launch(census.input_bit(name, "SI"), True, f"scan input of {name}")
         if launch[0] == "flop" and not SCAN_FLOP.match(census.master(launch[1])):
@@ -542,9 +554,10 @@ def main():
         unknown = sorted({master for master in cells.values() if master not in areas})
         if unknown:
             fail(f"no Liberty area for {', '.join(unknown[:5])} in the DEF")
+        cells = {name: master for name, master in cells.items() if not is_spare(name)}
         cell_area = sum(areas[master] for master in cells.values())
         share = (len(cells), cell_area, 100.0 * total / len(cells), 100.0 * total_area / cell_area)
-        say(TAG, f"{len(cells)} placed standard cells without fill, decap and tap cells, {cell_area:.1f} um2")
+        say(TAG, f"{len(cells)} placed standard cells without fill, decap, tap and spare cells, {cell_area:.1f} um2")
 
     # plain text table
     lines = [f"Hold buffers of {args.netlist}", ""]
@@ -555,7 +568,9 @@ def main():
     lines += paragraph("A hold buffer is an instance named hold*. Its class is set by the pins where its chain "
                        "ends, past further hold buffers and plain buffers or inverters. A chain that reaches an "
                        "output port is in the output ports class, whatever else it reaches. The D pin of a "
-                       "lock-up latch (scan_lockup_*) counts as a scan input.")
+                       "lock-up latch (scan_lockup_*) counts as a scan input. The spare cells (spare_*) are no "
+                       f"repair and are left out, {len(spares)} of them with {spare_buffers} hold cells or "
+                       "buffers.")
 
     def table(header, rows, empty="none"):
         if not rows:
@@ -618,8 +633,8 @@ def main():
 
     if share:
         cells, cell_area, count_pct, area_pct = share
-        lines += paragraph(f"Placed standard cells in {args.def_path}, without fill, decap and tap cells "
-                           f"and without macros: {cells} cells of {cell_area:.2f} um2. Hold buffers are "
+        lines += paragraph(f"Placed standard cells in {args.def_path}, without fill, decap, tap and spare "
+                           f"cells and without macros: {cells} cells of {cell_area:.2f} um2. Hold buffers are "
                            f"{count_pct:.2f}% of them by count and {area_pct:.2f}% by area.")
     else:
         lines += paragraph("No DEF was given, so the share of placed standard cells was not computed.")

@@ -11,6 +11,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gatelevel  # noqa: E402
 from gatelevel import fail, say  # noqa: E402
+from spare_census import is_spare, record_excluded  # noqa: E402
 
 TAG = "scan"
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
@@ -311,6 +312,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--excluded", help="file for the count of spare flops passed over "
+                                           "(default WORK/spares_excluded/scan_shift.txt)")
     args = parser.parse_args()
 
     work = os.path.abspath(args.work)
@@ -393,25 +396,33 @@ def main():
     say(TAG, f"{link_count} scan links, {latch_count} lock-up latches, {crossing_count} links between clock "
              f"branches, each through a latch on its launching clock")
 
-    # every flop but the reset synchronizers is scanned, and every scan enable comes from scan_en
+    # every flop but the reset synchronizers and the spare flops is scanned, and every scan enable
+    # comes from scan_en
+    # The spare flops have every input tied low until an ECO uses them, and stay out of the chains.
     in_chains = {name for flops, _, _ in traced.values() for name in flops}
     on_links = {name for links, _ in traced_links.values() for names in link_latches(links) for name in names}
     unscanned = []
     wrong_enable = []
+    spares = 0
     for master, name, pins in module.instances:
         cell = directions.get(master, {})
         if "CLK" not in cell or CLOCK_GATE.match(master):
+            continue
+        if is_spare(name):
+            spares += 1
             continue
         if name not in in_chains and name not in on_links and not SYNCHRONIZER.match(name):
             unscanned.append(f"{name} ({master})")
         if SCAN_FLOP.match(master) and enable_root(connectivity, name) != "scan_en":
             wrong_enable.append(name)
+    record_excluded("scan_shift", spares, args.excluded or os.path.join(work, "spares_excluded", "scan_shift.txt"))
     if unscanned:
-        fail(f"{len(unscanned)} flops are in no chain, for example {', '.join(unscanned[:5])}")
+        count = "1 flop is" if len(unscanned) == 1 else f"{len(unscanned)} flops are"
+        fail(f"{count} in no chain, for example {', '.join(unscanned[:5])}")
     if wrong_enable:
         fail(f"{len(wrong_enable)} scan flops take SE from elsewhere than scan_en, for example {wrong_enable[:5]}")
     say(TAG, f"{len(in_chains)} flops in chains and {len(on_links)} lock-up latches on their links, "
-             f"every other register is a reset synchronizer stage")
+             f"{spares} spare flops passed over, every other register is a reset synchronizer stage")
 
     # chain tables and flop probes for the testbench
     chain_count = len(outputs)
@@ -474,7 +485,7 @@ def main():
     say(TAG, f"chain lengths {min(lengths)} to {max(lengths)}, "
              f"{sum(traced[chain][2] for chain in range(chain_count))} chains invert")
     print(f"SCAN PASS: {chain_count} chains, {flop_count} flops, longest {max_length}, {latch_count} lock-up latches, "
-          f"every scan_out delayed by exactly its chain length", flush=True)
+          f"{spares} spare flops passed over, every scan_out delayed by exactly its chain length", flush=True)
     return 0
 
 
