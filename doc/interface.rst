@@ -434,7 +434,7 @@ clock.
    * - ``u_branch_seq``
      - sequencer
      - busy of the sequencer, ``cmd_valid`` of the packet decoder, busy of
-       the FIFO read side
+       the FIFO read side outside the body of a coefficient packet
      - the packet decoder takes a beat that yields a command
      - 0, and the command transfers on edge 1 at the earliest
    * - ``u_branch_itx``
@@ -491,6 +491,9 @@ is 1 in these cases:
    * - packet decoder, coefficients
      - the decoder is inside a coefficient packet for the transform and
        payload beats remain
+   * - packet decoder, coefficient body
+     - the decoder is inside a coefficient packet for the transform and more
+       than two payload beats remain
    * - sequencer
      - a unit waits in its slot, a unit is in flight from its start to its
        last reconstructed group, or a configuration is pending
@@ -512,6 +515,27 @@ is 1 in these cases:
        hold flag is set
    * - output stage
      - it holds a beat, or its almost-full flag is set
+
+The busy flag of the FIFO read side wakes the sequencer, and through it the
+neighbor stores, only outside the body of a coefficient packet. No beat of
+the body can yield a command. The sequencer's branch therefore closes there
+while the sequencer is idle and no command waits, the stores' branch closes
+while the stores are idle as well, and the transform takes the body alone.
+The body ends while two payload beats remain, because the sequencer needs
+two edges of lead. Let the decoder take the last beat of a coded unit on
+edge 0, so that the command transfers on edge 1 at the earliest. One payload
+beat remains in cycle -1, and one or two remain in cycle -2, since the count
+falls by at most one on each edge. The busy flag of the FIFO read side is 1
+in both cycles, because the last beat waits in its output register in
+cycle -1, and in cycle -2 it waits there or in an entry that the read side
+already sees. The wake is therefore 1 in cycles -2 and -1, and the branch
+passes edges 0 and 1. A body that ended with one beat remaining would leave
+out edge 0, the edge before the first on which a register of the sequencer
+must change. A body that covered every payload beat would also leave out
+edge 1, on which a closed sequencer shows its idle ``cmd_ready`` of 1 to the
+decoder, and the command would be lost. The stores keep their own lead,
+because the sequencer takes the command on edge 1 at the earliest and the
+tail read can start one edge later.
 
 Every branch's synchronized reset is the core reset in ``clk_core``, except
 that of ``u_branch_itx``, which is either reset in ``clk_core`` because the

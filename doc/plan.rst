@@ -975,7 +975,11 @@ registers can change on the next edge without new input: a valid bit, a
 state other than idle, a counter, a write-back, copy or prefetch under way,
 a buffer that is not empty, or a leaf enable flop that is set. A branch's
 wake is the OR of the unit's own ``busy`` and of the busy flags and valids
-of the units that hand it work. The flop ``open_q`` takes the wake, ORed with
+of the units that hand it work. The sequencer's wake, which the stores share,
+takes the busy flag of the FIFO read side only outside the body of a
+coefficient packet. No beat there yields a command, and the body ends while
+two payload beats remain, so the sequencer still passes the two edges before a
+command can transfer. The flop ``open_q`` takes the wake, ORed with
 the branch's synchronized reset, on every edge of the free clock, and the
 gate passes the edge after that. A wake in cycle n thus lets edge n + 2
 through, two cycles ahead. The terms are chosen so that a branch passes at

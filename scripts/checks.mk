@@ -89,6 +89,20 @@ power-runs:
 	@if grep -E "\.spef line [0-9]+, .*not found" $(CHECKS_BUILD)/power/power.log | head -5 | grep .; then \
 	  rm -f $(CHECKS_BUILD)/power/*.txt; echo "power-runs: FAIL: the SPEF does not fit the netlist"; exit 1; fi
 
+# clock edges that each branch gate passes while its units stay still, counted on the RTL in the
+# power testbench's idle and 40% runs, and their cost from the clock power of the layout's trees
+# The router's timing engine prices the trees, because OpenROAD 26Q2 crashed in report_power once
+# the leaf gates were held closed by case analysis.
+BRANCH_BUILD ?= $(CHECKS_BUILD)/branch_idle
+BRANCH_REPORT ?= $(BRANCH_BUILD)/branch_idle.txt
+
+.PHONY: branch-idle
+branch-idle:
+	@mkdir -p $(BRANCH_BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/branch_idle.py --sim '$(CHECK_SIM)' \
+	  --sta '$(call pnr,$(CHECKS_THREADS))' --netlist $(CHECK_NETLIST) \
+	  --spef $(CHECK_SPEF) --sdc $(CHECK_SDC) --work $(BRANCH_BUILD) --report $(BRANCH_REPORT)
+
 # targets of the statement of work that sign-off does not judge
 target-check:
 	@mkdir -p $(CHECKS_BUILD)
