@@ -10,6 +10,7 @@ CONFIG := signoff/ipr.toml
 
 include flow/flow.mk
 include flow/back.mk
+include flow/eco.mk
 include flow/handoff.mk
 -include scripts/checks.mk
 include scripts/proofs.mk
