@@ -228,3 +228,72 @@ scan order and of the flow settings.
      - Two aims: at most 1,500 hold buffers on scan links and at most 5,500
        in all.
      - ``make hold-check`` in ``make signoff``, run r10 and the release run
+
+The plan for release 1.2, which adds spare cells to the base layers and
+applies the branch wake change to the routed base as a metal-only ECO, was
+read against the release 1.1 files before the work. Findings S1 to S5 came
+from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The wake ``seq_busy | cmd_valid | (fifo_busy & ~coef_busy)`` closes
+       the sequencer while the last coefficient beat of a packet is read.
+       The next beat can yield a command, and the sequencer branch then
+       opens one edge too late, so the command transfer has no lead.
+     - high
+     - The branches close only inside the body of a coefficient packet.
+       The wake stays up for the packet's last beats, taken from the packet
+       decoder's remaining-beat count, so the beat that yields a command
+       keeps its two edges of lead.
+     - ``make wake-proof-fault``, whose fault task holds this formula and
+       ends in a counterexample, in CI
+   * - S2
+     - Spare flops kept from change stop the clock tree builder, and spare
+       flops or clock gates counted as design registers break the scan
+       stitch, the scan check, the gated share and the hold census.
+     - high
+     - Spare gates, ties and hold cells are kept from change, the spare
+       flop and clock gate are not, and all their inputs are tied. Every
+       step that counts flops passes over ``spare_*`` and prints how many,
+       and a spare census compares those counts with its own.
+     - the clock tree, scan and flow-gate stages of run r13, the spare
+       census (``make spare-check``) and ``fault-unchained-flop`` and
+       ``fault-spare-missing`` in ``make check-faults``
+   * - S3
+     - An incremental route of the changed nets on the routed database
+       moves neighbouring wires and clock trunks, so the ECO would change
+       layers and nets far beyond the fix.
+     - high
+     - The changed nets are routed in a separate session in which every
+       other net, clock trunks included, is special with its shapes as
+       special wires, and only their wiring is spliced into the patched
+       layout.
+     - the comparison inside ``make spare-eco`` (every other net, the cells
+       and M6 to M9 unchanged, run r14); the frozen check of the ECO's own
+       sign-off is not run yet
+   * - S4
+     - Once ``rtl/`` holds the change, the flow rebuilds a different base,
+       so the frozen check would compare the ECO with a layout that was
+       never signed off.
+     - high
+     - The base is synthesized from ``base/rtl``, a copy of the release 1.1
+       RTL, and a committed fingerprint of the signed-off base is compared
+       with each rebuild.
+     - ``make base-fingerprint`` against ``base/fingerprint.txt``; the
+       rebuilt entry of the ECO's own sign-off is not written yet
+   * - S5
+     - No proof covers the wakes of the sequencer and store branches, and
+       the existing proofs cut out the FIFO and the packet decoder, which
+       drive those wakes.
+     - medium
+     - A proof keeps the FIFO and the packet decoder and asserts the two
+       edges of lead before every command transfer and every tail start.
+     - ``make wake-proof`` in CI

@@ -140,6 +140,26 @@ area the standard-cell area in um2.
      - 0
      - 20,031
      - README, Status
+   * - r13 base with spare cells, clean checkout
+     - c80cb8a (sign-off from d74fbd7)
+     - GDS; sign-off not complete
+     - +46.2
+     - 0
+     - +5.1 (FF)
+     - 0 after detailed route
+     - 0
+     - n/a
+     - `r13-spare-base`_
+   * - r14 wake change as a spare-cell ECO
+     - 43ea26b on the base of r13
+     - ECO GDS; no sign-off yet
+     - +46.2
+     - 0
+     - +5.1 (FF)
+     - n/a
+     - 0
+     - n/a
+     - `r14-spare-eco`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -167,3 +187,5 @@ before that it held r07's, which the release run r08 matched in all 18.
 .. _r09-hold-baseline: r09-hold-baseline.rst
 .. _r10-hold-recovery: r10-hold-recovery.rst
 .. _r11-release-1.1: r11-release-1.1.rst
+.. _r13-spare-base: r13-spare-base.rst
+.. _r14-spare-eco: r14-spare-eco.rst

@@ -60,6 +60,7 @@ def main():
         return 1
 
     with open(args.output, "w") as handle:
+        handle.write("# written by scripts/base_fingerprint.py from the routed base's DEF\n")
         handle.write("\n".join(lines) + "\n")
     for line in lines:
         print(f"fingerprint: {line}")
