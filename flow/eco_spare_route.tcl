@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 # Every layer up to the highest one that the changed nets may use, lowest first. The route takes
 # the first that leaves no violation, so the patch stays off the upper masks where it can.
-set top_layers {M3 M4 M5 M6}
+set top_layers {M4 M5 M6}
 set bottom_layer M2
 set reports $build_dir/reports
 file mkdir $reports
