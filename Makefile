@@ -6,11 +6,34 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
+
+# The layout that sign-off, the hand-off and the own checks read. Release 1.2 is the metal-only ECO
+# of the wake change on the spare-cell base (LAYOUT=eco); LAYOUT=base signs off the base itself,
+# synthesized from base/rtl, with its own configuration and design file.
+LAYOUT ?= eco
+ECO_BUILD ?= build/eco
+ifeq ($(LAYOUT),base)
+CONFIG := signoff/ipr_base.toml
+SIGNOFF_NAME := ipr_base
+LAYOUT_BUILD := build/flow
+LAYOUT_TARGETS := finish gds base-fingerprint
+else ifeq ($(LAYOUT),eco)
 CONFIG := signoff/ipr.toml
+SIGNOFF_NAME := ipr
+LAYOUT_BUILD := $(ECO_BUILD)
+LAYOUT_TARGETS := finish gds base-fingerprint spare-eco
+SPARE_USED := $(ECO_BUILD)/spares_used.txt
+else
+$(error LAYOUT is base or eco, not $(LAYOUT))
+endif
+BASE_CONFIG := signoff/ipr_base.toml
+SIGNOFF_BUILD := build/signoff/$(SIGNOFF_NAME)
+HANDOFF_SIGNOFF := $(SIGNOFF_BUILD)
 
 include flow/flow.mk
 include flow/back.mk
 include flow/eco.mk
+
 include flow/handoff.mk
 -include scripts/checks.mk
 include scripts/proofs.mk
@@ -50,11 +73,11 @@ cases-check:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# constraints and taps on the placed database
+# constraints and taps on the placed database, which is the base's
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(BASE_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS)
 
-ci: model-test cases-check function wake-proof wake-proof-fault flow-ci early
+ci: model-test cases-check base-design-check function wake-proof wake-proof-fault flow-ci early
 	@echo "ci: all steps passed"
 
 test: ci
@@ -70,7 +93,7 @@ SIGNOFF_STEPS = handoff signoff-parallel handoff-check ir-maps doc-picture hando
 SIGNOFF_OWN_STEPS = checks-sim checks-power layout-check hold-check spare-check check-faults
 
 signoff:
-	$(MAKE) --no-print-directory finish gds
+	$(MAKE) --no-print-directory $(LAYOUT_TARGETS)
 	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 
 signoff-parallel:
@@ -92,14 +115,14 @@ define run_steps
 endef
 
 # whole sign-off run of the routed layout; make signoff SIGNOFF_FLAGS=--record writes the record
-signoff-run: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+signoff-run: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "signoff-run: $(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS), log in $(SIGNOFF_LOG)"
 	@$(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
 	  grep -E "^(FAIL|OPEN|ERROR)|SIGNOFF" $(SIGNOFF_LOG) | tail -40; exit $$status
 
 # static drop of both rails, drawn from the sign-off run's solver results
-IR_DIR ?= build/signoff/ipr/ir
+IR_DIR ?= $(SIGNOFF_BUILD)/ir
 
 ir-maps:
 	$(PYTHON) scripts/ir_maps.py $(IR_DIR) --vdd doc/ir_vdd.png --vss doc/ir_vss.png

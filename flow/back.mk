@@ -107,19 +107,19 @@ pictures:
 
 # the README's picture of the placed cells and named macros, drawn at its own width and reduced to 256 colours
 doc-picture:
-	PICTURE_DEF=$(FLOW_BUILD)/final.def PICTURE_KIND=overview PICTURE_OUT=doc/layout.png PICTURE_WIDTH=560 \
+	PICTURE_DEF=$(LAYOUT_BUILD)/final.def PICTURE_KIND=overview PICTURE_OUT=doc/layout.png PICTURE_WIDTH=560 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -exit -no_splash -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_doc.log 2>&1
 	convert doc/layout.png -colors 256 PNG8:doc/layout.png
 
 # floorplan, pin, layer and scan targets held against the routed layout
-layout-check: $(FLOW_BUILD)/final.def
-	@rm -f $(FLOW_BUILD)/spares_excluded/check_floorplan.txt
-	python3 scripts/check_floorplan.py --def $(FLOW_BUILD)/final.def --floorplan-def $(FLOW_BUILD)/scan.def \
+layout-check: $(LAYOUT_BUILD)/final.def
+	@rm -f $(LAYOUT_BUILD)/spares_excluded/check_floorplan.txt
+	python3 scripts/check_floorplan.py --def $(LAYOUT_BUILD)/final.def --floorplan-def $(FLOW_BUILD)/scan.def \
 	  --chains $(FLOW_BUILD)/scan_chains_final.tsv --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
 # whole sign-off of the routed layout, alone on the machine
-layout-signoff: $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+layout-signoff: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds
 	$(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS)
 
 # fingerprint of the routed base, which an ECO's sign-off compares with the committed one
@@ -127,3 +127,11 @@ base-fingerprint: $(FLOW_BUILD)/base_fingerprint.txt
 
 $(FLOW_BUILD)/base_fingerprint.txt: $(FLOW_BUILD)/final.def scripts/base_fingerprint.py
 	python3 scripts/base_fingerprint.py --def $< --output $@
+
+# design file of the base's own sign-off configuration, written by scripts/base_design.py
+.PHONY: base-design base-design-check
+base-design:
+	python3 scripts/base_design.py
+
+base-design-check:
+	python3 scripts/base_design.py --check

@@ -7,12 +7,13 @@ HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
 HANDOFF_EXTRACTOR ?= openroad
 HANDOFF_SIGNOFF ?= build/signoff/ipr
+LAYOUT_BUILD ?= $(FLOW_BUILD)
 HANDOFF_VIEWS := views
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_SEQ_LIBS = $(foreach vt,L R SL,$(foreach corner,$(HANDOFF_CORNERS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
-HANDOFF_INPUTS = $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/scan_chains_final.tsv
-HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF) \
+HANDOFF_INPUTS = $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds $(FLOW_BUILD)/scan_chains_final.tsv
+HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT_BUILD) HANDOFF_DIR=$(HANDOFF) \
   HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/ipr_CORNER.spef
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-sdc-check
@@ -60,7 +61,7 @@ handoff:
 	    || { echo "handoff: FAIL, no clock gate condition found in $$file"; exit 1; }; \
 	done
 	@echo "handoff: extraction"
-	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) HANDOFF_SPEF_OUT=$(HANDOFF_WORK)/extracted.spef \
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT_BUILD) HANDOFF_SPEF_OUT=$(HANDOFF_WORK)/extracted.spef \
 	  $(HANDOFF_EXTRACTOR) -no_splash -no_init -threads $(HANDOFF_THREADS) -exit flow/handoff_extract.tcl \
 	  > $(HANDOFF_WORK)/extract.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/extract.log; echo "handoff: FAIL in extraction, log $(HANDOFF_WORK)/extract.log"; exit 1; }
@@ -77,12 +78,12 @@ handoff:
 	$(call handoff_session,handoff_views,views_TT,HANDOFF_CORNER=TT HANDOFF_SDC=$(HANDOFF_WORK)/ipr_func_views.sdc)
 	$(call handoff_session,handoff_views,views_FF,HANDOFF_CORNER=FF HANDOFF_SDC=$(HANDOFF_WORK)/ipr_func_views.sdc)
 	$(call handoff_session,handoff_netlist,netlist,HANDOFF_CORNER=SS)
-	@$(PYTHON) scripts/handoff_lef.py --def $(FLOW_BUILD)/final.def --tech-lef $(HANDOFF_TECH_LEF) \
+	@$(PYTHON) scripts/handoff_lef.py --def $(LAYOUT_BUILD)/final.def --tech-lef $(HANDOFF_TECH_LEF) \
 	  --output $(HANDOFF)/ipr.lef
 	@PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/handoff_scan.py --netlist $(HANDOFF)/ipr.v \
 	  --chains $(FLOW_BUILD)/scan_chains_final.tsv --work $(HANDOFF_WORK)/scan --output $(HANDOFF)/ipr_scan.txt
 	@echo "handoff: GDS"
-	@cp $(FLOW_BUILD)/final.gds $(HANDOFF)/ipr.gds
+	@cp $(LAYOUT_BUILD)/final.gds $(HANDOFF)/ipr.gds
 	@$(PYTHON) scripts/handoff_summary.py --folder $(HANDOFF) --views $(HANDOFF_VIEWS)
 	@echo "handoff: done in $$(( $$(date +%s) - $$(cat $(HANDOFF_WORK)/start) )) s"
 
@@ -93,7 +94,7 @@ handoff-views:
 
 # the views against the floorplan, the block's own timing, the source constraints and the
 # extraction of the last whole sign-off run
-HANDOFF_CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(FLOW_BUILD)/final.def --settings flow/settings.tcl \
+HANDOFF_CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(LAYOUT_BUILD)/final.def --settings flow/settings.tcl \
   --bumps signoff/ipr.bumps.toml --tech-lef $(HANDOFF_TECH_LEF)
 HANDOFF_CHECK_LIB = $(PYTHON) scripts/handoff_lib_check.py --work $(HANDOFF_WORK) --sdc $(HANDOFF_WORK)/ipr_func_views.sdc \
   --timer $(HANDOFF_TIMER)

@@ -4,15 +4,16 @@ CHECKS_BUILD := build/checks
 CHECKS_THREADS ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_BUILD ?= build/flow
+LAYOUT_BUILD ?= $(FLOW_BUILD)
 
 # final views of the layout, the flow's own files, and sign-off's extraction at its SS corner
 SIGNOFF_BUILD ?= build/signoff/ipr
-CHECK_NETLIST ?= $(FLOW_BUILD)/final.v
+CHECK_NETLIST ?= $(LAYOUT_BUILD)/final.v
 CHECK_SPEF ?= $(SIGNOFF_BUILD)/parasitics/SS.spef
 CHECK_DEF ?=
 CHECK_CHAINS ?= $(FLOW_BUILD)/scan_chains_final.tsv
 CHECK_FLOORPLAN_DEF ?= $(FLOW_BUILD)/scan.def
-CHECK_SYNTH ?= $(FLOW_BUILD)/synth.v
+CHECK_SYNTH ?= $(LAYOUT_BUILD)/synth.v
 CHECK_SDC ?= constraints/ipr_func.sdc
 
 # counts of the spare cells that each check passes over, for the spare census
@@ -123,18 +124,18 @@ hold-check:
 	@mkdir -p $(HOLD_BUILD)
 	@rm -f $(HOLD_BUILD)/hold_buffers.txt $(HOLD_BUILD)/hold_buffers.tsv $(SPARES_EXCLUDED)/hold_buffers.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/hold_buffers.py --netlist $(CHECK_NETLIST) \
-	  --def $(FLOW_BUILD)/final.def --work $(HOLD_BUILD) --report $(HOLD_BUILD)/hold_buffers.txt \
+	  --def $(LAYOUT_BUILD)/final.def --work $(HOLD_BUILD) --report $(HOLD_BUILD)/hold_buffers.txt \
 	  --tsv $(HOLD_BUILD)/hold_buffers.tsv --aim-scan $(HOLD_AIM_SCAN) --aim-total $(HOLD_AIM_TOTAL) \
 	  --excluded $(SPARES_EXCLUDED)/hold_buffers.txt
 
 # spare cell clusters of the final layout, and the spare cells that every other step passed over
 # The layout check writes its count beside the DEF that it reads, and the scan description in its
 # own work folder. SPARE_USED names a file of the spares that an ECO has used, one a line.
-SPARE_DEF ?= $(FLOW_BUILD)/final.def
+SPARE_DEF ?= $(LAYOUT_BUILD)/final.def
 SPARE_TABLE ?= $(FLOW_BUILD)/spares.tsv
 SPARE_USED ?=
 SPARE_EXCLUSIONS = $(FLOW_BUILD)/spares_excluded/scan_stitch.txt $(FLOW_BUILD)/spares_excluded/scan_order.txt \
-  $(FLOW_BUILD)/spares_excluded/check_floorplan.txt $(SPARES_EXCLUDED)/scan_shift.txt \
+  $(LAYOUT_BUILD)/spares_excluded/check_floorplan.txt $(SPARES_EXCLUDED)/scan_shift.txt \
   $(HANDOFF_WORK)/scan/spares_excluded/handoff_scan.txt $(SPARES_EXCLUDED)/hold_buffers.txt \
   $(SPARES_EXCLUDED)/check_targets.txt
 SPARE_CENSUS = $(PYTHON) scripts/spare_census.py --settings flow/settings.tcl --table $(SPARE_TABLE) \

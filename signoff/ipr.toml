@@ -1,63 +1,20 @@
-include = ["signoff/ipr.limits.toml", "signoff/ipr.bumps.toml"]
+# Release 1.2: the spare-cell base with the wake change applied as a metal-only ECO.
+include = ["signoff/ipr.limits.toml", "signoff/ipr.bumps.toml", "signoff/ipr.common.toml"]
 design = "design.json"
 
+# files.synth is the changed RTL resynthesized as the base was; the layout is the ECO's
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/ipr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ipr_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted in the layout; the RTL ties scan_out low"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lock-up latches on the scan links between branch clock trees, open while the launching clock is low, so that shift needs no hold delay across branches"
-
-[power]
-mode = "func"
-workload = "test=workload"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_afifo.wr_gray", "u_afifo.rd_gray"]
-reason = "Gray-coded FIFO pointers, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_afifo.g_entry*.word"]
-reason = "FIFO words are read only once the synchronized write pointer shows them written"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_prs_n"]
-modes = ["func"]
-reason = "each reset port enters a reset synchronizer in each clock"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_prs_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed, so the ports reach the registers directly"
+# The ECO joins spare cells by metal only. Its route reaches M4 at most and removes the old wire of
+# each net whose pins changed, which takes three M5 shapes off one net; M6 and above are held.
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "ports", "pins", "outline", "clock_tree"]
+layers = ["M6", "M7", "M8", "M9", "V6", "V7", "V8"]
+reason = "metal-only ECO of the branch wake change on the spare cells of the rebuilt base"
 
 [[rebuilt]]
 committed = "views/*.lef"
@@ -66,3 +23,8 @@ built = "build/handoff/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/handoff/*.lib"
+
+# the base rebuilt from the committed files equals the base that was signed off
+[[rebuilt]]
+committed = "base/fingerprint.txt"
+built = "build/flow/base_fingerprint.txt"
