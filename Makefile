@@ -17,6 +17,7 @@ CONFIG := signoff/ipr_base.toml
 SIGNOFF_NAME := ipr_base
 LAYOUT_BUILD := build/flow
 LAYOUT_TARGETS := finish gds base-fingerprint
+BRANCH_RTL := base/rtl
 else ifeq ($(LAYOUT),eco)
 CONFIG := signoff/ipr.toml
 SIGNOFF_NAME := ipr
@@ -90,7 +91,7 @@ test: ci
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/logs/signoff_run.log
 SIGNOFF_STEPS = handoff signoff-parallel handoff-check ir-maps doc-picture handoff-check-fault
-SIGNOFF_OWN_STEPS = checks-sim checks-power layout-check hold-check spare-check check-faults
+SIGNOFF_OWN_STEPS = checks-sim checks-power branch-idle layout-check hold-check spare-check check-faults
 
 signoff:
 	$(MAKE) --no-print-directory $(LAYOUT_TARGETS)

@@ -843,6 +843,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="functional constraints")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rtl", default="rtl", help="folder of the RTL that the layout was built from")
     parser.add_argument("--runs", nargs="+", default=list(RUNS))
     parser.add_argument("--timeout", type=int, default=7200)
     args = parser.parse_args()
@@ -851,9 +852,11 @@ def main():
         gatelevel.need_file(path, what)
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    sources = sorted(glob.glob("rtl/*.v")) + sorted(glob.glob("models/*.v"))
-    if not glob.glob("rtl/*.v"):
-        fail("no RTL files in rtl/")
+    rtl_files = sorted(glob.glob(os.path.join(args.rtl, "*.v")))
+    if not rtl_files:
+        fail(f"no RTL files in {args.rtl}/")
+    sources = rtl_files + sorted(glob.glob("models/*.v"))
+    say(TAG, f"RTL from {args.rtl}/")
     modules = read_rtl(sources)
     digest = hashlib.sha256("".join(gatelevel.file_digest(path) for path in sources).encode()).hexdigest()
     sources_line = f"{len(sources)} RTL and model files, digest {digest[:16]}"

@@ -96,13 +96,14 @@ power-runs:
 # the leaf gates were held closed by case analysis.
 BRANCH_BUILD ?= $(CHECKS_BUILD)/branch_idle
 BRANCH_REPORT ?= $(BRANCH_BUILD)/branch_idle.txt
+BRANCH_RTL ?= rtl
 
 .PHONY: branch-idle
 branch-idle:
 	@mkdir -p $(BRANCH_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/branch_idle.py --sim '$(CHECK_SIM)' \
 	  --sta '$(call pnr,$(CHECKS_THREADS))' --netlist $(CHECK_NETLIST) \
-	  --spef $(CHECK_SPEF) --sdc $(CHECK_SDC) --work $(BRANCH_BUILD) --report $(BRANCH_REPORT)
+	  --spef $(CHECK_SPEF) --sdc $(CHECK_SDC) --rtl $(BRANCH_RTL) --work $(BRANCH_BUILD) --report $(BRANCH_REPORT)
 
 # targets of the statement of work that sign-off does not judge
 target-check:
