@@ -107,7 +107,7 @@ pictures:
 
 # the README's picture of the placed cells and named macros, drawn at its own width and reduced to 256 colours
 doc-picture:
-	PICTURE_DEF=$(LAYOUT_BUILD)/final.def PICTURE_KIND=overview PICTURE_OUT=doc/layout.png PICTURE_WIDTH=560 \
+	PICTURE_DEF=$(LAYOUT_BUILD)/final.def PICTURE_USED=$(SPARE_USED) PICTURE_KIND=overview PICTURE_OUT=doc/layout.png PICTURE_WIDTH=560 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_TOOL) -exit -no_splash -threads $(PNR_THREADS) scripts/layout_picture.tcl > $(FLOW_BUILD)/logs/picture_doc.log 2>&1
 	convert doc/layout.png -colors 256 PNG8:doc/layout.png

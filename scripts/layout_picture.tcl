@@ -58,14 +58,30 @@ proc draw_picture {kind picture width} {
         gui::add_label $x $y [string toupper $label] center white 10
       }
 
-      # mark the spare cell clusters
+      # mark the spare cell clusters, and the spares that an ECO has used in another colour
+      set used {}
+      if {[info exists ::env(PICTURE_USED)] && $::env(PICTURE_USED) ne ""} {
+        set stream [open $::env(PICTURE_USED)]
+        set used [lsearch -all -inline -not [split [read $stream] "\n"] {}]
+        close $stream
+      }
       set spares 0
+      set marked_used 0
       foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]]} continue
-        gui::highlight_inst [$inst getName] 1
+        set name [$inst getName]
+        if {![string match spare_* $name]} continue
+        if {$name in $used} {
+          gui::highlight_inst $name 0
+          incr marked_used
+        } else {
+          gui::highlight_inst $name 1
+        }
         incr spares
       }
-      puts "picture: $spares spare cells marked"
+      if {$marked_used != [llength $used]} {
+        error "picture: [llength $used] used spares listed, $marked_used found"
+      }
+      puts "picture: $spares spare cells marked, $marked_used of them used"
     }
     routed {
       # signal and clock wires, the supply mesh hidden
