@@ -106,3 +106,8 @@ spare-eco: $(ECO_BUILD)/reports/eco_spare_summary.txt $(ECO_BUILD)/final.gds
 
 eco-clean:
 	rm -rf $(ECO_BUILD)
+
+# map of the spare clusters, with the spares that the ECO used
+.PHONY: spare-map
+spare-map:
+	$(PYTHON) scripts/spare_map.py --table $(FLOW_BUILD)/spares.tsv --used $(ECO_BUILD)/spares_used.tsv --output doc/spare_map.tsv
