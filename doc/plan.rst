@@ -1245,15 +1245,16 @@ over them by that name and print how many they passed over.
 The clusters stand on a grid of 13 columns by 9 lines over the core
 (24.2 x 23.2 um), one on the free row span nearest to each grid point. A
 point with no row span within 12 um (under the macros) gets none, which
-leaves 96 grid clusters. Four more stand beside the logic on the free clock,
+leaves 108 grid clusters. Four more stand beside the logic on the free clock,
 whose enables a fix is most likely to touch: the packet decoder, the FIFO read
 side, the sequencer (each at the mean place of its cells after global
 placement) and the branch enable flops (6 um west of the middle of the core
 registers, beside the column that the clock tree stage builds). The grid
-leaves every register within about 25 um (Manhattan) of a cluster.
+leaves every register within about 25 um (Manhattan) of a cluster, and run r13
+measured 26.2 um at most after global placement.
 
-A cluster is 6.26 um wide and takes 1.69 um2. The 100 clusters hold 1,400
-cells (1,200 without the ties), about 1% of the placed cells, and 169 um2.
+A cluster is 6.26 um wide and takes 1.69 um2. The 112 clusters hold 1,568
+cells (1,344 without the tie cells), about 1% of the placed cells, and 189 um2.
 The starting utilization is 45.9% without them and 46.2% with them.
 
 
