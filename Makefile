@@ -22,7 +22,7 @@ else ifeq ($(LAYOUT),eco)
 CONFIG := signoff/ipr.toml
 SIGNOFF_NAME := ipr
 LAYOUT_BUILD := $(ECO_BUILD)
-LAYOUT_TARGETS := finish gds base-fingerprint spare-eco
+LAYOUT_TARGETS := finish gds base-fingerprint eco-synth eco-equiv spare-eco
 SPARE_USED := $(ECO_BUILD)/spares_used.txt
 else
 $(error LAYOUT is base or eco, not $(LAYOUT))
