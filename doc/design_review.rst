@@ -277,8 +277,9 @@ from that reading.
        special wires, and only their wiring is spliced into the patched
        layout.
      - the comparison inside ``make spare-eco`` (every other net, the cells
-       and M6 to M9 unchanged, run r14); the frozen check of the ECO's own
-       sign-off is not run yet
+       and M6 to M9 unchanged, runs r14 and r16) and sign-off's frozen check
+       of the ECO against the rebuilt base (base_layers, ports, pins,
+       outline, clock tree, M6 to M9 and their vias; run r16)
    * - S4
      - Once ``rtl/`` holds the change, the flow rebuilds a different base,
        so the frozen check would compare the ECO with a layout that was
@@ -287,8 +288,9 @@ from that reading.
      - The base is synthesized from ``base/rtl``, a copy of the release 1.1
        RTL, and a committed fingerprint of the signed-off base is compared
        with each rebuild.
-     - ``make base-fingerprint`` against ``base/fingerprint.txt``; the
-       rebuilt entry of the ECO's own sign-off is not written yet
+     - ``make base-fingerprint`` against ``base/fingerprint.txt``, and the
+       rebuilt entry of both sign-off configurations, which passed on the
+       base rebuilt from clean clones (runs r15 and r16)
    * - S5
      - No proof covers the wakes of the sequencer and store branches, and
        the existing proofs cut out the FIFO and the packet decoder, which

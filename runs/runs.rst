@@ -160,6 +160,26 @@ area the standard-cell area in um2.
      - 0
      - n/a
      - `r14-spare-eco`_
+   * - r15 base sign-off, clean checkout
+     - 5756473
+     - GDS, make signoff LAYOUT=base with every own check
+     - +57.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0 after detailed route
+     - 0
+     - 20,213
+     - `r15-base-signoff`_
+   * - r16 release 1.2 (ECO), clean checkout
+     - c570d30
+     - ECO GDS, make signoff (sign-off PASS; own checks partly, see record)
+     - +57.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0 after detailed route (base)
+     - 0
+     - 20,213
+     - `r16-release-1.2`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -189,3 +209,5 @@ before that it held r07's, which the release run r08 matched in all 18.
 .. _r11-release-1.1: r11-release-1.1.rst
 .. _r13-spare-base: r13-spare-base.rst
 .. _r14-spare-eco: r14-spare-eco.rst
+.. _r15-base-signoff: r15-base-signoff.rst
+.. _r16-release-1.2: r16-release-1.2.rst
