@@ -81,7 +81,7 @@ Own checks inside the make:
 
 ``make check-faults`` ran inside the make from about 22:03. By 23:00 it had
 refused the first 12 of its 22 bad inputs, ``fault-unchained-flop`` among
-them, and it was still running when the session ended (see the README's status for the final state).
+them, and it was still running when this record was written (the README's status gives its final state).
 
 
 Branch clock edges at 40% load (``make branch-idle``, the locked power
@@ -124,7 +124,8 @@ Idle-edge clock power in the cells of all branches fell from 195.2 to
 idle no branch passes an edge in either layout.
 
 Not run on this layout: the release run (``signoff run signoff/ipr.toml
---release``), which the session's time did not allow after the rerun, and
-``make handoff-check-fault``, which the make had not reached. Both passed
-on the base (r15), and the release run's only addition is the release bars
-(nothing open, the record compared).
+--release``), which was not started after the rerun, and
+``make handoff-check-fault``, which the make had not reached.
+``make handoff-check-fault`` passed on the base (r15). No release run was
+made on the base either. A release run applies the release bars, under
+which nothing may be open, and compares the figures with the record.
