@@ -77,11 +77,17 @@ Own checks inside the make:
    check_floorplan: PASS
    HOLD PASS: scan links 22 <= 1500, total 262 <= 5500
    SPARES PASS: 112 clusters of 14, 1568 spares, 8 used, 1560 left
+   check-faults: PASS: 22 of 22 bad inputs refused
+   signoff-own: every step passed
    handoff-check: PASS   (run on the same build beside the make)
 
-``make check-faults`` ran inside the make from about 22:03. By 23:00 it had
-refused the first 12 of its 22 bad inputs, ``fault-unchained-flop`` among
-them, and it was still running when this record was written (the README's status gives its final state).
+``make check-faults`` ran inside the make from about 22:03 and refused 22 of
+22 bad inputs in 58 minutes, ``fault-unchained-flop`` and
+``fault-spare-missing`` among them (the census refused the layout with
+``SPARES FAIL: 1 spare missing from its cluster``). The own checks ended with
+``signoff-own: every step passed`` after 157 minutes. The make's
+``signoff-parallel`` step still failed, because its first sign-off run had
+been killed.
 
 
 Branch clock edges at 40% load (``make branch-idle``, the locked power

@@ -172,7 +172,7 @@ area the standard-cell area in um2.
      - `r15-base-signoff`_
    * - r16 release 1.2 (ECO), clean checkout
      - c570d30
-     - ECO GDS, make signoff (sign-off PASS; own checks partly, see record)
+     - ECO GDS, make signoff with every own check (sign-off run repeated)
      - +57.1 (sign-off)
      - 0
      - +4.4 (FF, sign-off)
