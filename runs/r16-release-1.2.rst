@@ -79,7 +79,8 @@ Own checks inside the make:
    SPARES PASS: 112 clusters of 14, 1568 spares, 8 used, 1560 left
    check-faults: PASS: 22 of 22 bad inputs refused
    signoff-own: every step passed
-   handoff-check: PASS   (run on the same build beside the make)
+   handoff-check: PASS
+   handoff-check-fault: PASS, 6 of 6 bad copies refused
 
 ``make check-faults`` ran inside the make from about 22:03 and refused 22 of
 22 bad inputs in 58 minutes, ``fault-unchained-flop`` and
@@ -129,9 +130,12 @@ Idle-edge clock power in the cells of all branches fell from 195.2 to
 126.7 uW. The other seven branches pass the same edges as before, and at
 idle no branch passes an edge in either layout.
 
+After the own checks, the make ran ``make handoff-check`` (PASS), the IR
+maps, the picture and ``make handoff-check-fault`` (6 of 6 bad copies
+refused), and ended after 170 minutes of steps with ``signoff: FAIL:
+signoff-parallel``, the killed first sign-off run being its only failure.
+
 Not run on this layout: the release run (``signoff run signoff/ipr.toml
---release``), which was not started after the rerun, and
-``make handoff-check-fault``, which the make had not reached.
-``make handoff-check-fault`` passed on the base (r15). No release run was
+--release``), which was not started after the rerun. No release run was
 made on the base either. A release run applies the release bars, under
 which nothing may be open, and compares the figures with the record.
