@@ -39,7 +39,7 @@ include flow/handoff.mk
 -include scripts/checks.mk
 include scripts/proofs.mk
 
-.PHONY: help ci test model-test cases cases-check function early signoff signoff-parallel signoff-own signoff-run ir-maps
+.PHONY: help ci ci-function ci-layout test model-test cases cases-check function early signoff signoff-parallel signoff-own signoff-run ir-maps
 
 help:
 	@echo "make ci          what continuous integration runs (the test command)"
@@ -78,8 +78,23 @@ function:
 early: place
 	$(SIGNOFF) run $(BASE_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS)
 
-ci: model-test cases-check base-design-check function wake-proof wake-proof-fault flow-ci early
-	@echo "ci: all steps passed"
+# Continuous integration runs two groups side by side: the function checks, and the layout to
+# placement with its checks. Each group runs its steps in order, every step even when an earlier
+# one fails, and the target fails if any step did.
+CI_FUNCTION_STEPS = model-test cases-check base-design-check function wake-proof wake-proof-fault
+CI_LAYOUT_STEPS = flow-ci early
+
+ci:
+	@SECONDS=0; $(MAKE) --no-print-directory -j 2 ci-function ci-layout; status=$$?; \
+	echo "ci: took $$((SECONDS / 60)) min"; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: all steps passed"
+
+ci-function:
+	$(call run_steps,ci-function,$(CI_FUNCTION_STEPS))
+
+ci-layout:
+	$(call run_steps,ci-layout,$(CI_LAYOUT_STEPS))
 
 test: ci
 
