@@ -180,6 +180,16 @@ area the standard-cell area in um2.
      - 0
      - 20,213
      - `r16-release-1.2`_
+   * - r17 release 1.2 (ECO), clean checkout, whole, and release run
+     - 2c19762
+     - ECO GDS, make signoff with every step passing, then the release run
+     - +57.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0 after detailed route (base)
+     - 0
+     - 20,213
+     - `r17-release-1.2-rebuild`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -211,3 +221,4 @@ before that it held r07's, which the release run r08 matched in all 18.
 .. _r14-spare-eco: r14-spare-eco.rst
 .. _r15-base-signoff: r15-base-signoff.rst
 .. _r16-release-1.2: r16-release-1.2.rst
+.. _r17-release-1.2-rebuild: r17-release-1.2-rebuild.rst
