@@ -7,9 +7,10 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-# The layout that sign-off, the hand-off and the own checks read. Release 1.2 is the metal-only ECO
-# of the wake change on the spare-cell base (LAYOUT=eco); LAYOUT=base signs off the base itself,
-# synthesized from base/rtl, with its own configuration and design file.
+# The layout that sign-off, the hand-off and the own checks read. The delivered layout is the
+# metal-only ECO of the wake change on the spare-cell base (LAYOUT=eco), whose RTL is the frozen
+# RTL in rtl/ with the patches in eco/ applied to a copy in the ECO's folder. LAYOUT=base signs off
+# the base itself, built from rtl/, with its own configuration.
 LAYOUT ?= eco
 ECO_BUILD ?= build/eco
 ifeq ($(LAYOUT),base)
@@ -17,16 +18,20 @@ CONFIG := signoff/ipr_base.toml
 SIGNOFF_NAME := ipr_base
 LAYOUT_BUILD := build/flow
 LAYOUT_TARGETS := finish gds base-fingerprint
-BRANCH_RTL := base/rtl
+LAYOUT_RTL_DIR := rtl
+LAYOUT_RTL_TARGET :=
 else ifeq ($(LAYOUT),eco)
 CONFIG := signoff/ipr.toml
 SIGNOFF_NAME := ipr
 LAYOUT_BUILD := $(ECO_BUILD)
 LAYOUT_TARGETS := finish gds base-fingerprint eco-synth eco-equiv spare-eco
+LAYOUT_RTL_DIR := $(ECO_BUILD)/rtl
+LAYOUT_RTL_TARGET := eco-rtl
 SPARE_USED := $(ECO_BUILD)/spares_used.txt
 else
 $(error LAYOUT is base or eco, not $(LAYOUT))
 endif
+BRANCH_RTL := $(LAYOUT_RTL_DIR)
 BASE_CONFIG := signoff/ipr_base.toml
 SIGNOFF_BUILD := build/signoff/$(SIGNOFF_NAME)
 HANDOFF_SIGNOFF := $(SIGNOFF_BUILD)
@@ -44,6 +49,7 @@ include scripts/proofs.mk
 help:
 	@echo "make ci          what continuous integration runs (the test command)"
 	@echo "make function    sign-off function checks: lock, design, bench, coverage, mutants"
+	@echo "make eco-rtl     the frozen RTL copied to build/eco/rtl with the patches in eco/ applied"
 	@echo "make place       synthesis, floorplan, grid, scan and placement"
 	@echo "make early       sign-off constraint and tap checks on the placed design"
 	@echo "make cases       regenerate the bench cases from the reference model"
@@ -71,7 +77,7 @@ cases-check:
 	@echo "cases: committed cases equal the model's"
 
 # testbench on the RTL, coverage and mutants
-function:
+function: $(LAYOUT_RTL_TARGET)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 # constraints and taps on the placed database, which is the base's
@@ -81,7 +87,7 @@ early: place
 # Continuous integration runs two groups side by side: the function checks, and the layout to
 # placement with its checks. Each group runs its steps in order, every step even when an earlier
 # one fails, and the target fails if any step did.
-CI_FUNCTION_STEPS = model-test cases-check base-design-check function wake-proof wake-proof-fault
+CI_FUNCTION_STEPS = model-test cases-check eco-rtl eco-rtl-fault function wake-proof wake-proof-fault
 CI_LAYOUT_STEPS = flow-ci early
 
 ci:
@@ -131,7 +137,7 @@ define run_steps
 endef
 
 # whole sign-off run of the routed layout; make signoff SIGNOFF_FLAGS=--record writes the record
-signoff-run: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds
+signoff-run: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds $(LAYOUT_RTL_TARGET)
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "signoff-run: $(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS), log in $(SIGNOFF_LOG)"
 	@$(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \

@@ -83,7 +83,10 @@ $(FLOW_BUILD)/final.def: $(FLOW_BUILD)/final.stamp
 # GDS of the final DEF, with the cells' layouts as instances
 gds: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
+$(FLOW_BUILD)/gds.stamp: $(FLOW_BUILD)/final.def flow-force
+	$(call content_stamp,$< flow/gds_merge.py)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/gds.stamp
 	@echo "flow: gds_merge"
 	@start=$$(date +%s); \
 	$(KLAYOUT) -zz -rd def_file=$(FLOW_BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
@@ -125,13 +128,8 @@ layout-signoff: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds
 # fingerprint of the routed base, which an ECO's sign-off compares with the committed one
 base-fingerprint: $(FLOW_BUILD)/base_fingerprint.txt
 
-$(FLOW_BUILD)/base_fingerprint.txt: $(FLOW_BUILD)/final.def scripts/base_fingerprint.py
-	python3 scripts/base_fingerprint.py --def $< --output $@
+$(FLOW_BUILD)/fingerprint.stamp: $(FLOW_BUILD)/final.def flow-force
+	$(call content_stamp,$< scripts/base_fingerprint.py)
 
-# design file of the base's own sign-off configuration, written by scripts/base_design.py
-.PHONY: base-design base-design-check
-base-design:
-	python3 scripts/base_design.py
-
-base-design-check:
-	python3 scripts/base_design.py --check
+$(FLOW_BUILD)/base_fingerprint.txt: $(FLOW_BUILD)/fingerprint.stamp
+	python3 scripts/base_fingerprint.py --def $(FLOW_BUILD)/final.def --output $@

@@ -1,17 +1,17 @@
 # Metal-only ECO on the spare cells of the routed base
 
-# The base is built from the release RTL (FLOW_RTL), the ECO from the changed RTL in rtl/. The base
-# folder and the RTL are expanded once here, because the synthesis and equivalence rules below
-# set FLOW_BUILD and FLOW_RTL for their own targets and every prerequisite.
+# The base is built from the frozen RTL in rtl/, the ECO from a copy of it with the patches in eco/
+# applied. The base folder and the ECO's sources are expanded once here, because the synthesis and
+# equivalence rules below set FLOW_BUILD and FLOW_RTL for their own targets and every prerequisite.
 ECO_BUILD ?= build/eco
 ECO_BASE ?= $(FLOW_BUILD)
 ECO_BASE := $(ECO_BASE)
 ECO_MAP ?= eco/wake_map.tsv
-ECO_RTL ?= rtl/*.v
-override ECO_RTL := $(sort $(wildcard $(ECO_RTL)))
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(BASE_RTL))
 ECO_THREADS ?= 4
 
-.PHONY: eco-synth eco-patch eco-equiv spare-eco eco-clean
+.PHONY: eco-rtl eco-rtl-fault eco-synth eco-patch eco-equiv spare-eco eco-clean
 
 # $(1) stage script, $(2) threads
 define eco_stage
@@ -26,10 +26,37 @@ define eco_stage
 	@grep -h "^eco [a-z]*: " $(ECO_BUILD)/logs/$(1).log || true
 endef
 
-# synthesis of the changed RTL, exactly as the base was synthesized
+# frozen RTL copied to the ECO's folder and patched, with the design file of the copy
+eco-rtl: $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/rtl.stamp: flow-force
+	$(call content_stamp,$(BASE_RTL) design.json $(ECO_PATCHES) scripts/eco_rtl.py)
+
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/rtl.stamp
+	@rm -f $@
+	$(PYTHON) scripts/eco_rtl.py --design design.json --patches $(ECO_PATCHES) --output $(ECO_BUILD)
+
+# a patch whose context no longer matches ipr_parse.v must stop the copy and name that file
+ECO_FAULT_DIR = $(ECO_BUILD)/patch_fault
+
+eco-rtl-fault:
+	@rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	@echo "eco-rtl-fault: wake patch with one context line of rtl/ipr_parse.v changed"
+	@sed '/^+++ b\/rtl\/ipr_parse.v/,$$ s/^ \(  assign coef_busy  = forward \& ~header;\)$$/ \1 \/\/ changed/' eco/wake.patch \
+	  > $(ECO_FAULT_DIR)/wake.patch
+	@! cmp -s eco/wake.patch $(ECO_FAULT_DIR)/wake.patch || { echo "eco-rtl-fault: FAIL: the bad patch equals the good one"; exit 1; }
+	@if $(PYTHON) scripts/eco_rtl.py --design design.json --patches $(ECO_FAULT_DIR)/wake.patch \
+	  --output $(ECO_FAULT_DIR)/copy > $(ECO_FAULT_DIR)/eco_rtl.log 2>&1; then \
+	  echo "eco-rtl-fault: ACCEPTED: the bad patch applied, see $(ECO_FAULT_DIR)/eco_rtl.log"; exit 1; fi
+	@grep -m1 "FAIL: .* does not apply to rtl/ipr_parse.v" $(ECO_FAULT_DIR)/eco_rtl.log \
+	  | sed 's/^/eco-rtl-fault: refused: /' | grep . \
+	  || { echo "eco-rtl-fault: FAIL: refused for another reason"; cat $(ECO_FAULT_DIR)/eco_rtl.log; exit 1; }
+	@echo "eco-rtl-fault: PASS"
+
+# synthesis of the patched RTL, exactly as the base was synthesized
 eco-synth: $(ECO_BUILD)/synth.v
 
-$(ECO_BUILD)/synth.stamp: flow-force
+$(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/design.json flow-force
 	$(call content_stamp,$(ECO_RTL) tools/synth.tcl $(FLOW_FUNC_SDC) $(FLOW_SDC_HELPER),LANES=$(LANES) $(SYNTH_VERSION))
 
 $(ECO_BUILD)/synth.v: FLOW_BUILD := $(ECO_BUILD)
@@ -46,7 +73,7 @@ $(ECO_BUILD)/patch.stamp: flow-force
 $(ECO_BUILD)/patched.def: $(ECO_BUILD)/patch.stamp
 	$(call eco_stage,eco_spare_patch,$(ECO_THREADS))
 
-# patched netlist against the changed RTL
+# patched netlist against the patched RTL
 # The unused spare flops and clock gates, whose clocks are tied, kept the equivalence checker from
 # pairing any register. They drive nothing, so the proof takes a copy without the unused spares.
 eco-equiv: $(ECO_BUILD)/equiv.pass
@@ -69,9 +96,12 @@ $(ECO_BUILD)/route.stamp: $(ECO_BUILD)/patched.def flow-force
 $(ECO_BUILD)/scratch.def: $(ECO_BUILD)/route.stamp
 	$(call eco_stage,eco_spare_route,$(ECO_THREADS))
 
-$(ECO_BUILD)/spliced.def: $(ECO_BUILD)/scratch.def flow/eco_spare_splice.py
+$(ECO_BUILD)/splice.stamp: $(ECO_BUILD)/scratch.def flow-force
+	$(call content_stamp,$< $(ECO_BUILD)/patched.def $(ECO_BUILD)/changed_nets.txt flow/eco_spare_splice.py)
+
+$(ECO_BUILD)/spliced.def: $(ECO_BUILD)/splice.stamp
 	@start=$$(date +%s); \
-	$(PYTHON) flow/eco_spare_splice.py --patched $(ECO_BUILD)/patched.def --scratch $< \
+	$(PYTHON) flow/eco_spare_splice.py --patched $(ECO_BUILD)/patched.def --scratch $(ECO_BUILD)/scratch.def \
 	  --nets $(ECO_BUILD)/changed_nets.txt --output $@ && \
 	echo "eco_spare_splice $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/logs/times.txt
 
@@ -84,7 +114,11 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/final.stamp
 
 # every other net, the components and the layers above the patch's own, against the base
 # The base is read and never made here: a rule for it would rebuild it from the changed RTL.
-$(ECO_BUILD)/reports/eco_spare_summary.txt: $(ECO_BUILD)/final.def flow/eco_spare_compare.py
+$(ECO_BUILD)/compare.stamp: $(ECO_BUILD)/final.def flow-force
+	$(call content_stamp,$< $(ECO_BASE)/final.def $(ECO_BUILD)/changed_nets.txt $(ECO_BUILD)/spares_used.tsv \
+	  $(ECO_BUILD)/route_layer.txt flow/eco_spare_compare.py)
+
+$(ECO_BUILD)/reports/eco_spare_summary.txt: $(ECO_BUILD)/compare.stamp
 	@start=$$(date +%s); \
 	$(PYTHON) flow/eco_spare_compare.py --base $(ECO_BASE)/final.def --final $(ECO_BUILD)/final.def \
 	  --nets $(ECO_BUILD)/changed_nets.txt --spares $(ECO_BUILD)/spares_used.tsv \
@@ -92,7 +126,10 @@ $(ECO_BUILD)/reports/eco_spare_summary.txt: $(ECO_BUILD)/final.def flow/eco_spar
 	echo "eco_spare_compare $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/logs/times.txt
 
 # GDS of the final DEF
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds_merge.py
+$(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/final.def flow-force
+	$(call content_stamp,$< flow/gds_merge.py)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 	@echo "eco: gds_merge"
 	@start=$$(date +%s); \
 	$(KLAYOUT) -zz -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \

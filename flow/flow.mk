@@ -7,7 +7,8 @@ endif
 FLOW_BUILD := build/flow
 LANES ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-FLOW_RTL = $(sort $(wildcard base/rtl/*.v))
+BASE_RTL := $(sort $(wildcard rtl/*.v))
+FLOW_RTL = $(BASE_RTL)
 FLOW_FUNC_SDC := constraints/ipr_func.sdc
 FLOW_SHIFT_SDC := constraints/ipr_shift.sdc
 FLOW_SDC_HELPER := /opt/signoff/sdc.tcl

@@ -211,9 +211,13 @@ def power_runs(args):
 def bench_run(args):
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
-    rtl = sorted(glob.glob("rtl/*.v"))
+    rtl = args.rtl if args.rtl else sorted(glob.glob("rtl/*.v"))
     if not rtl:
         fail("no RTL files")
+    missing = [name for name in rtl if not os.path.isfile(name)]
+    if missing:
+        fail(f"RTL file {missing[0]} is missing")
+    say(TAG, f"RTL from {os.path.dirname(rtl[0]) or '.'}/, {len(rtl)} files")
     files = file_list(work, "rtl", rtl + args.models + ["tb/ipr_tb.sv"])
     command = command_line(args.sim, files, "ipr_tb", [f"+test={args.test}"])
     log = os.path.join(work, f"{args.test}.log")
@@ -244,6 +248,7 @@ def main():
     power.add_argument("--runs", nargs="+", default=list(RUNS))
     bench = commands.add_parser("bench")
     bench.add_argument("--test", required=True)
+    bench.add_argument("--rtl", nargs="*", default=None, help="RTL files, rtl/*.v when not given")
     args = parser.parse_args()
     if args.command == "bench":
         args.models = sorted(glob.glob("models/*.v"))

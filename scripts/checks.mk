@@ -16,6 +16,11 @@ CHECK_FLOORPLAN_DEF ?= $(FLOW_BUILD)/scan.def
 CHECK_SYNTH ?= $(LAYOUT_BUILD)/synth.v
 CHECK_SDC ?= constraints/ipr_func.sdc
 
+# the RTL of the layout: rtl/ for the base, the patched copy for an ECO
+LAYOUT_RTL_DIR ?= rtl
+LAYOUT_RTL_TARGET ?=
+CHECK_RTL ?= $(patsubst rtl/%,$(LAYOUT_RTL_DIR)/%,$(sort $(wildcard rtl/*.v)))
+
 # counts of the spare cells that each check passes over, for the spare census
 SPARES_EXCLUDED ?= $(CHECKS_BUILD)/spares_excluded
 
@@ -59,15 +64,16 @@ scan-check:
 	  --excluded $(SPARES_EXCLUDED)/scan_shift.txt
 
 # no unknown control output after reset, on the RTL and the synthesized netlist
-xprop-check:
+xprop-check: $(LAYOUT_RTL_TARGET)
 	@mkdir -p $(CHECKS_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/xprop.py --sim '$(CHECK_SIM)' --netlist $(CHECK_SYNTH) \
-	  --work $(CHECKS_BUILD)/xprop
+	  --rtl $(CHECK_RTL) --work $(CHECKS_BUILD)/xprop
 
 # reconstruction loop from the bench's chain4 run
-loop-run:
+loop-run: $(LAYOUT_RTL_TARGET)
 	@mkdir -p $(CHECKS_BUILD)
-	$(PYTHON) scripts/activity_runs.py --sim '$(CHECK_SIM)' --work $(CHECKS_BUILD)/bench bench --test chain4
+	$(PYTHON) scripts/activity_runs.py --sim '$(CHECK_SIM)' --work $(CHECKS_BUILD)/bench bench --test chain4 \
+	  --rtl $(CHECK_RTL)
 
 # idle, 40% and full-load activity of the final netlist, and the SRAM enables at idle
 activity-runs:
@@ -99,7 +105,7 @@ BRANCH_REPORT ?= $(BRANCH_BUILD)/branch_idle.txt
 BRANCH_RTL ?= rtl
 
 .PHONY: branch-idle
-branch-idle:
+branch-idle: $(LAYOUT_RTL_TARGET)
 	@mkdir -p $(BRANCH_BUILD)
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/branch_idle.py --sim '$(CHECK_SIM)' \
 	  --sta '$(call pnr,$(CHECKS_THREADS))' --netlist $(CHECK_NETLIST) \

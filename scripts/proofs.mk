@@ -6,14 +6,29 @@ PROOF_JOBS ?= 3
 MUTANT_PROOFS := refb_lane0_even seq_start_idle itx_wake
 WAKE_PROOF_JOBS ?= 2
 
-.PHONY: mutant-proofs mutant-proofs-fault wake-proof wake-proof-fault
+.PHONY: mutant-proofs mutant-proofs-fault wake-proof wake-proof-fault proof-tree
+
+# The proofs name their sources as ../../rtl from tests/formal. For an ECO they run in a tree of
+# links whose rtl/ is the patched copy, so that they prove the RTL of the layout.
+LAYOUT_RTL_DIR ?= rtl
+LAYOUT_RTL_TARGET ?=
+PROOF_TREE := $(if $(filter rtl,$(LAYOUT_RTL_DIR)),.,$(PROOF_DIR)/tree)
+
+proof-tree: $(LAYOUT_RTL_TARGET)
+ifneq ($(PROOF_TREE),.)
+	@rm -rf $(PROOF_TREE) && mkdir -p $(PROOF_TREE)/tests/formal
+	@ln -s $(abspath $(LAYOUT_RTL_DIR)) $(PROOF_TREE)/rtl
+	@ln -s $(abspath models) $(PROOF_TREE)/models
+	@for file in tests/formal/*; do ln -s $(CURDIR)/$$file $(PROOF_TREE)/tests/formal/; done
+	@echo "proof-tree: proofs read $(LAYOUT_RTL_DIR)/ through $(PROOF_TREE)"
+endif
 
 # Each proof must end in a completed PASS. Its task "fault" leaves out one rule of the
 # environment and must end in a counterexample.
-mutant-proofs:
+mutant-proofs: proof-tree
 	$(call run_proofs,mutant-proofs,prove,PASS,0)
 
-mutant-proofs-fault:
+mutant-proofs-fault: proof-tree
 	$(call run_proofs,mutant-proofs-fault,fault,FAIL,2)
 
 # run task $(2) of every proof, at most PROOF_JOBS at once, and expect the verdict $(3)
@@ -25,7 +40,7 @@ define run_proofs
 	for proof in $(MUTANT_PROOFS); do \
 	  while [ $$(jobs -rp | wc -l) -ge $(PROOF_JOBS) ]; do wait -n; done; \
 	  echo "$(1): $$proof started"; \
-	  ( cd tests/formal && $(SBY) -f -d $(abspath $(PROOF_DIR))/$${proof}_$(2) $$proof.sby $(2) \
+	  ( cd $(PROOF_TREE)/tests/formal && $(SBY) -f -d $(abspath $(PROOF_DIR))/$${proof}_$(2) $$proof.sby $(2) \
 	      > $(abspath $(PROOF_DIR))/$${proof}_$(2).log 2>&1; \
 	    echo $$? > $(abspath $(PROOF_DIR))/$${proof}_$(2).rc ) & \
 	done; \
@@ -49,10 +64,10 @@ endef
 # The wake proof must end in a completed PASS, and its task "reach" must reach a command
 # transfer and a tail read. Its task "fault" gives the sequencer a wake without lead for the
 # last coefficient beat of a unit and must end in a counterexample.
-wake-proof:
+wake-proof: proof-tree
 	$(call run_tasks,wake-proof,wake_lead,prove reach,PASS,0)
 
-wake-proof-fault:
+wake-proof-fault: proof-tree
 	$(call run_tasks,wake-proof-fault,wake_lead,fault,FAIL,2)
 
 # run the tasks $(3) of proof $(2), at most WAKE_PROOF_JOBS at once, and expect the verdict
@@ -65,7 +80,7 @@ define run_tasks
 	  while [ $$(jobs -rp | wc -l) -ge $(WAKE_PROOF_JOBS) ]; do wait -n; done; \
 	  echo "$(1): $(2) $$task started"; \
 	  rm -f $(abspath $(PROOF_DIR))/$(2)_$$task.rc; \
-	  ( cd tests/formal && $(SBY) -f -d $(abspath $(PROOF_DIR))/$(2)_$$task $(2).sby $$task \
+	  ( cd $(PROOF_TREE)/tests/formal && $(SBY) -f -d $(abspath $(PROOF_DIR))/$(2)_$$task $(2).sby $$task \
 	      > $(abspath $(PROOF_DIR))/$(2)_$$task.log 2>&1; \
 	    echo $$? > $(abspath $(PROOF_DIR))/$(2)_$$task.rc ) & \
 	done; \

@@ -1,8 +1,9 @@
-# Release 1.2: the spare-cell base with the wake change applied as a metal-only ECO.
+# The delivered layout: the wake change applied as a metal-only ECO on the spare-cell base.
+# Its design file names the frozen RTL patched by eco/*.patch, a copy that make eco-rtl writes.
 include = ["signoff/ipr.limits.toml", "signoff/ipr.bumps.toml", "signoff/ipr.common.toml"]
-design = "design.json"
+design = "build/eco/design.json"
 
-# files.synth is the changed RTL resynthesized as the base was; the layout is the ECO's
+# files.synth is the patched RTL synthesized as the base was; the layout is the ECO's
 [files]
 synth = "build/eco/synth.v"
 def = "build/eco/final.def"

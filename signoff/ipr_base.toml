@@ -1,8 +1,7 @@
-# The spare-cell base of release 1.2: the release 1.1 RTL (base/rtl) laid out with spare clusters.
-# Its design file is the project's with base/rtl in place of rtl/.
+# The spare-cell base: the frozen RTL in rtl/ laid out with spare clusters.
 include = ["signoff/ipr.limits.toml", "signoff/ipr.bumps.toml", "signoff/ipr.common.toml"]
 name = "ipr_base"
-design = "base/design.json"
+design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
