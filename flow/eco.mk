@@ -19,7 +19,7 @@ define eco_stage
 	@echo "eco: $(1)"
 	@start=$$(date +%s); \
 	FLOW_BUILD=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(FLOW_FUNC_SDC) PNR_HOOKS=$(PNR_HOOKS) \
-	  ECO_BASE=$(ECO_BASE)/final.odb ECO_MAP=$(ECO_MAP) \
+	  ECO_BASE=$(ECO_BASE)/final.odb ECO_SPARES=$(ECO_BASE)/spares.tsv ECO_MAP=$(ECO_MAP) \
 	  $(call pnr,$(2)) flow/$(1).tcl > $(ECO_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -30 $(ECO_BUILD)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/logs/times.txt
@@ -107,7 +107,7 @@ $(ECO_BUILD)/spliced.def: $(ECO_BUILD)/splice.stamp
 
 # final database, DEF, netlist, checks and timing of both modes
 $(ECO_BUILD)/final.stamp: $(ECO_BUILD)/spliced.def flow-force
-	$(call content_stamp,$< flow/eco_spare_finish.tcl $(FLOW_BACK_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$< $(ECO_BASE)/spares.tsv $(ECO_BUILD)/spares_used.txt flow/eco_spare_finish.tcl $(FLOW_BACK_COMMON),$(PNR_VERSION))
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/final.stamp
 	$(call eco_stage,eco_spare_finish,$(ECO_THREADS))

@@ -34,6 +34,49 @@ write_timing_summary eco_spare_shift
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/eco_spare_shift_hold.txt
 puts "eco finish: timing done, [expr {[clock seconds] - $started}] s"
 
+# unused spare gates of the base's spare table
+# The spliced DEF carries no dont_touch, so the gates lost the one that the spare stage set. Spare
+# flops and clock gates stay free of it, because a kept flop stops the clock tree builder, and
+# the spares that the patch used stay free as well.
+set used [dict create]
+set channel [open $build_dir/spares_used.txt]
+while {[gets $channel line] >= 0} {
+  set name [string trim $line]
+  if {$name ne ""} {
+    dict set used $name 1
+  }
+}
+close $channel
+
+set spare_table $::env(ECO_SPARES)
+set channel [open $spare_table]
+set header [split [gets $channel] \t]
+set name_column [lsearch -exact $header instance]
+set type_column [lsearch -exact $header type]
+if {$name_column < 0 || $type_column < 0} {
+  puts "eco finish: FAIL $spare_table has no instance and type columns"
+  exit 1
+}
+set spare_gates {}
+set sequential 0
+while {[gets $channel line] >= 0} {
+  if {[string trim $line] eq ""} continue
+  set fields [split $line \t]
+  set name [lindex $fields $name_column]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "eco finish: FAIL spare $name of $spare_table is not in the layout"
+    exit 1
+  }
+  if {[dict exists $used $name]} continue
+  if {[lindex $fields $type_column] in {flop icg}} {
+    incr sequential
+    continue
+  }
+  lappend spare_gates $inst
+}
+close $channel
+
 # final views, written only for a clean layout
 # The DEF is written first, so that it keeps the spliced text.
 if {$markers || $antennas} {
@@ -41,6 +84,14 @@ if {$markers || $antennas} {
   exit 1
 }
 write_def $build_dir/final.def
+
+# keep the unused spare gates from sizing again
+foreach inst $spare_gates {
+  $inst setDoNotTouch 1
+}
+puts "eco finish: dont_touch set on [llength $spare_gates] unused spare gates, not on $sequential spare flops and\
+  clock gates or [dict size $used] used spares"
+
 write_db $build_dir/final.odb
 set fill_masters {}
 foreach lib [[ord::get_db] getLibs] {

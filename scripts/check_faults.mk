@@ -13,7 +13,7 @@ FAULT_PLACED_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 FAULTS = fault-floorplan-chain fault-floorplan-pin fault-scan-skip fault-scan-invert fault-scan-lockup-missing \
   fault-scan-lockup-sync fault-scan-gate fault-unchained-flop fault-xprop-reset fault-xprop-rtl fault-bench-clip \
   fault-loop-figure fault-idle-sram fault-slvt fault-gating fault-ir-line fault-ir-nan fault-ir-rail fault-ir-cut \
-  fault-power fault-hold-open fault-spare-missing
+  fault-power fault-hold-open fault-spare-missing fault-spare-dont-touch
 
 .PHONY: check-faults $(FAULTS)
 
@@ -318,3 +318,18 @@ fault-spare-missing:
 	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^spares: refused: cluster g[0-9]+_[0-9]+ misses nand2 ); \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^SPARES FAIL: .*1 spare missing from its cluster)
+
+# spare census: one unused spare gate with its dont_touch cleared in a copy of the final database
+fault-spare-dont-touch: FAULT_DIR = $(FAULTS_BUILD)/spare_census/dont_touch
+fault-spare-dont-touch: SPARE_DONT_TOUCH = $(FAULT_DIR)/spares_dont_touch.tsv
+fault-spare-dont-touch:
+	@echo "check-faults: $@: spare census on a final database with one unused spare NAND2 no longer dont_touch"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)
+	@set -o pipefail; $(FAULT_EDIT) clear-dont-touch --pnr '$(call pnr,$(CHECKS_THREADS))' --table $(SPARE_TABLE) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(SPARE_ODB) $(FAULT_DIR)/final.odb | sed 's/^fault: /check-faults:   /'
+	@$(call spare_dont_touch,$(FAULT_DIR)/final.odb,$(SPARE_DONT_TOUCH),$(FAULT_DIR)/dont_touch.log) \
+	  || { echo "check-faults: FAIL: no dont_touch table of the bad copy, see $(FAULT_DIR)/dont_touch.log"; exit 1; }
+	@$(SPARE_CENSUS) --def $(SPARE_DEF) --report $(FAULT_DIR)/census.txt \
+	  > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^spares: refused: spare_g[0-9]+_[0-9]+_nand2 is an unused spare gate without dont_touch$$); \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^SPARES FAIL: (.*, )?1 unused spare gate without dont_touch)

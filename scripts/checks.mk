@@ -138,19 +138,34 @@ hold-check:
 # spare cell clusters of the final layout, and the spare cells that every other step passed over
 # The layout check writes its count beside the DEF that it reads, and the scan description in its
 # own work folder. SPARE_USED names a file of the spares that an ECO has used, one a line.
+# The DEF carries no dont_touch, so a session on the final database writes each spare's flag
+# into a table for the census.
 SPARE_DEF ?= $(LAYOUT_BUILD)/final.def
+SPARE_ODB ?= $(LAYOUT_BUILD)/final.odb
 SPARE_TABLE ?= $(FLOW_BUILD)/spares.tsv
 SPARE_USED ?=
+SPARE_DONT_TOUCH ?= $(CHECKS_BUILD)/spares_dont_touch.tsv
 SPARE_EXCLUSIONS = $(FLOW_BUILD)/spares_excluded/scan_stitch.txt $(FLOW_BUILD)/spares_excluded/scan_order.txt \
   $(LAYOUT_BUILD)/spares_excluded/check_floorplan.txt $(SPARES_EXCLUDED)/scan_shift.txt \
   $(HANDOFF_WORK)/scan/spares_excluded/handoff_scan.txt $(SPARES_EXCLUDED)/hold_buffers.txt \
   $(SPARES_EXCLUDED)/check_targets.txt
 SPARE_CENSUS = $(PYTHON) scripts/spare_census.py --settings flow/settings.tcl --table $(SPARE_TABLE) \
-  --platform $(PLATFORM_DIR) $(if $(SPARE_USED),--used $(SPARE_USED)) --exclusions $(SPARE_EXCLUSIONS)
+  --platform $(PLATFORM_DIR) $(if $(SPARE_USED),--used $(SPARE_USED)) --dont-touch $(SPARE_DONT_TOUCH) \
+  --exclusions $(SPARE_EXCLUSIONS)
 
+# dont_touch table of the spares in database $(1), written to $(2), with the session's log in $(3)
+spare_dont_touch = SPARE_ODB=$(1) SPARE_DONT_TOUCH=$(2) \
+  $(call pnr,$(CHECKS_THREADS)) flow/spare_dont_touch.tcl > $(3) 2>&1
+
+# A session that fails leaves no table, which the census then refuses.
 .PHONY: spare-check
 spare-check:
 	@mkdir -p $(CHECKS_BUILD)
+	@rm -f $(SPARE_DONT_TOUCH)
+	@echo "spare-check: dont_touch of the spares in $(SPARE_ODB)"
+	@$(call spare_dont_touch,$(SPARE_ODB),$(SPARE_DONT_TOUCH),$(CHECKS_BUILD)/spares_dont_touch.log) \
+	  && grep -h "^spare dont_touch:" $(CHECKS_BUILD)/spares_dont_touch.log \
+	  || { tail -5 $(CHECKS_BUILD)/spares_dont_touch.log; echo "spare-check: the dont_touch session failed"; }
 	$(SPARE_CENSUS) --def $(SPARE_DEF) --report $(CHECKS_BUILD)/spares.txt
 
 # the power checks must refuse a missing SPEF and power from estimated wires

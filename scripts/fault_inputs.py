@@ -4,10 +4,11 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from gatelevel import CheckError, verilog_name  # noqa: E402
+from gatelevel import CheckError, need_tool, run, verilog_name  # noqa: E402
 
 NET = r"(\\\S+ |[^()\s,]+)"
 
@@ -214,6 +215,61 @@ def drop_spare(args):
     say(f"{name} ({match.group(2)}) taken out of the layout, with {pins} pins on its nets")
 
 
+# session that clears the dont_touch of one spare in a copy of a database
+CLEAR_DONT_TOUCH_TCL = """\
+read_db $::env(FAULT_ODB)
+set inst [[ord::get_db_block] findInst $::env(FAULT_INSTANCE)]
+if {$inst eq "NULL"} {
+  puts "fault session: no instance $::env(FAULT_INSTANCE)"
+  exit 1
+}
+if {![$inst isDoNotTouch]} {
+  puts "fault session: $::env(FAULT_INSTANCE) has no dont_touch to clear"
+  exit 1
+}
+$inst setDoNotTouch 0
+write_db $::env(FAULT_OUTPUT)
+puts "fault session: dont_touch cleared on $::env(FAULT_INSTANCE)"
+"""
+
+
+def clear_dont_touch(args):
+    used = set()
+    if args.used:
+        used = {line.split("#")[0].strip() for line in read(args.used).splitlines()} - {""}
+    pattern = re.compile(r"^spare_%s_%s$" % (args.cluster, re.escape(args.type)))
+    name = master = None
+    lines = read(args.table).splitlines()
+    header = lines[0].split("\t") if lines else []
+    if "instance" not in header or "master" not in header:
+        raise FaultError(f"{args.table} has no instance and master columns")
+    for line in lines[1:]:
+        fields = dict(zip(header, line.split("\t")))
+        if pattern.match(fields.get("instance", "")) and fields["instance"] not in used:
+            name, master = fields["instance"], fields["master"]
+            break
+    if not name:
+        raise FaultError(f"no unused spare {args.type} in a cluster matching {args.cluster} in {args.table}")
+
+    # clear the flag in a router session, since only the router reads its database
+    folder = os.path.dirname(os.path.abspath(args.output))
+    os.makedirs(folder, exist_ok=True)
+    script = os.path.join(folder, "clear_dont_touch.tcl")
+    write(script, CLEAR_DONT_TOUCH_TCL)
+    command = args.pnr.split() + [script]
+    need_tool(command[0])
+    env = dict(os.environ, FAULT_ODB=os.path.abspath(args.input), FAULT_INSTANCE=name,
+               FAULT_OUTPUT=os.path.abspath(args.output))
+    log = os.path.join(folder, "clear_dont_touch.log")
+    try:
+        run(command, log, env=env, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        raise FaultError(f"the session took more than {args.timeout} s, see {log}")
+    if not os.path.isfile(args.output) or f"fault session: dont_touch cleared on {name}" not in read(log):
+        raise FaultError(f"the session wrote no copy, see {log}")
+    say(f"{name} ({master}) unused and dont_touch in {args.input}, dont_touch cleared in the copy {args.output}")
+
+
 def invert_link(args):
     order = chain_members(args.chains)[args.chain]
     if not 0 < args.position < len(order):
@@ -395,6 +451,15 @@ def main():
     command.set_defaults(run=drop_spare)
     command.add_argument("--cluster", default=r"g\d\d_\d\d", help="pattern of the cluster name")
     command.add_argument("--type", default="nand2")
+
+    command = commands.add_parser("clear-dont-touch")
+    command.set_defaults(run=clear_dont_touch)
+    command.add_argument("--pnr", required=True, help="router command that runs a Tcl script")
+    command.add_argument("--table", required=True, help="table of the spare stage (spares.tsv)")
+    command.add_argument("--used", help="spare instances put to use by an ECO, one a line")
+    command.add_argument("--cluster", default=r"g\d\d_\d\d", help="pattern of the cluster name")
+    command.add_argument("--type", default="nand2")
+    command.add_argument("--timeout", type=int, default=600)
 
     command = commands.add_parser("invert-link")
     command.set_defaults(run=invert_link)

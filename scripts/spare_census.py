@@ -20,6 +20,11 @@ EXCLUDED_LINE = re.compile(r"^spares excluded: (\S+) (\d+)$")
 TABLE_HEADER = ["cluster", "kind", "x_um", "y_um", "instance", "type", "master"]
 TIE_LOW = "tielo"
 TIE_HIGH = "tiehi"
+DONT_TOUCH_HEADER = ["instance", "master", "dont_touch"]
+
+# spare types that stay free of dont_touch, because a kept flop stops the clock tree builder
+# Every other type, the ties included, counts as a gate and must keep dont_touch while unused.
+FREE_TYPES = {"flop", "icg"}
 
 # spare types that each step passes over, None for every type
 # The scan steps pass over the spare flops, the scan description the spare clock gates as well,
@@ -47,6 +52,9 @@ REFUSAL_KINDS = {
     "output": ("{count} unused spare drives a net", "{count} unused spares drive nets"),
     "used": ("{count} used spare still tied", "{count} used spares still tied"),
     "exclusion": ("{count} exclusion count missing or different", "{count} exclusion counts missing or different"),
+    "dont_touch_table": ("{count} fault of the dont_touch table", "{count} faults of the dont_touch table"),
+    "unkept": ("{count} unused spare gate without dont_touch", "{count} unused spare gates without dont_touch"),
+    "kept": ("{count} spare flop or clock gate with dont_touch", "{count} spare flops or clock gates with dont_touch"),
 }
 
 
@@ -299,6 +307,34 @@ def read_used(path, spares):
     return used
 
 
+def read_dont_touch(path, refusals):
+    """Master and dont_touch flag of each spare instance of the final database, or None where the
+    table cannot be read at all."""
+    if not path or not os.path.isfile(path) or os.path.getsize(path) == 0:
+        refusals.append(("dont_touch_table", f"the dont_touch table {path} is missing or empty"))
+        return None
+    rows = {}
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != DONT_TOUCH_HEADER:
+            refusals.append(("dont_touch_table", f"{path}: header is {header}, expected "
+                                                 f"{' '.join(DONT_TOUCH_HEADER)}"))
+            return None
+        for number, line in enumerate(stream, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(DONT_TOUCH_HEADER) or fields[2] not in ("0", "1") or not is_spare(fields[0]):
+                refusals.append(("dont_touch_table", f"{path}:{number}: cannot read the line {line.strip()!r}"))
+                continue
+            if fields[0] in rows:
+                refusals.append(("dont_touch_table", f"{path}:{number}: {fields[0]} listed twice"))
+                continue
+            rows[fields[0]] = (fields[1], fields[2] == "1")
+    if not rows:
+        refusals.append(("dont_touch_table", f"{path} lists no spare cell"))
+        return None
+    return rows
+
+
 def split_name(name, types):
     """Cluster and type of a spare instance name, or None where the type is unknown."""
     for spare_type in sorted(types, key=len, reverse=True):
@@ -329,6 +365,8 @@ def main():
     parser.add_argument("--table", required=True, help="table of the spare stage (spares.tsv)")
     parser.add_argument("--platform", required=True, help="platform folder with the cell LEF files")
     parser.add_argument("--used", help="spare instances put to use by an ECO, one a line")
+    parser.add_argument("--dont-touch", required=True,
+                        help="table of the final database's spare instances with their dont_touch flag")
     parser.add_argument("--exclusions", nargs="*", default=[],
                         help="files of the steps that pass over spare cells, each with one 'spares excluded' line")
     parser.add_argument("--report", help="copy of the census as plain text")
@@ -492,6 +530,45 @@ def main():
             if driving:
                 refusals.append(("output", f"{name} is not listed as used, but drives {', '.join(driving)}"))
 
+        # dont_touch of the final database, which its DEF does not carry
+        say(f"reading the dont_touch table {args.dont_touch}")
+        dont_touch = read_dont_touch(args.dont_touch, refusals)
+        if dont_touch is None:
+            say("unused spare gates: dont_touch unknown, the table cannot be read")
+        else:
+            for name, (master, _) in dont_touch.items():
+                if name not in found:
+                    refusals.append(("dont_touch_table", f"the dont_touch table names {name}, which the DEF lacks"))
+                elif master != found[name][0]:
+                    refusals.append(("dont_touch_table", f"the dont_touch table lists {name} as {master}, the DEF "
+                                                         f"as {found[name][0]}"))
+            tally = collections.OrderedDict((spare_type, [0, 0, 0]) for spare_type in masters)
+            used_kept = 0
+            for name, spare in spares.items():
+                if name not in dont_touch:
+                    refusals.append(("dont_touch_table", f"{name} has no row in the dont_touch table"))
+                    continue
+                kept = dont_touch[name][1]
+                if name in used:
+                    used_kept += kept
+                    continue
+                tally[spare["type"]][0] += 1
+                tally[spare["type"]][1 if kept else 2] += 1
+                if spare["type"] in FREE_TYPES and kept:
+                    refusals.append(("kept", f"{name} is an unused spare {spare['type']} with dont_touch"))
+                elif spare["type"] not in FREE_TYPES and not kept:
+                    refusals.append(("unkept", f"{name} is an unused spare gate without dont_touch"))
+            rows = [[spare_type, "free" if spare_type in FREE_TYPES else "kept", *counts]
+                    for spare_type, counts in tally.items()]
+            show(table_lines(["type", "rule", "unused", "dont_touch", "without"], rows))
+            gates = [counts for spare_type, counts in tally.items() if spare_type not in FREE_TYPES]
+            free = [counts for spare_type, counts in tally.items() if spare_type in FREE_TYPES]
+            say(f"unused spare gates: {sum(counts[1] for counts in gates)} with dont_touch, "
+                f"{sum(counts[2] for counts in gates)} without")
+            say(f"unused spare flops and clock gates: {sum(counts[1] for counts in free)} with dont_touch, "
+                f"{sum(counts[2] for counts in free)} without")
+            say(f"used spares: {used_kept} of {len(used)} with dont_touch")
+
         # counts by type and by cluster
         say("count by type")
         by_type = collections.Counter(spare["type"] for spare in spares.values())
@@ -581,8 +658,10 @@ def main():
             summary = ", ".join(REFUSAL_KINDS[kind][count > 1].format(count=count) for kind, count in counts.items())
             verdict = f"SPARES FAIL: {summary}"
         else:
+            kept_gates = sum(1 for name, spare in spares.items() if name not in used and
+                             spare["type"] not in FREE_TYPES)
             verdict = (f"SPARES PASS: {len(clusters)} clusters of {len(masters)}, {len(spares)} spares, "
-                       f"{len(used)} used, {len(spares) - len(used)} left")
+                       f"{len(used)} used, {len(spares) - len(used)} left, {kept_gates} unused gates with dont_touch")
     except CensusError as error:
         say(f"error: {error}")
         verdict = f"SPARES FAIL: {error}"
