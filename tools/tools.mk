@@ -91,7 +91,7 @@ define run_equivalence
 	@start=$$(date +%s); \
 	cd $$(realpath $(FLOW_BUILD)/equiv) && $(EQUIV_TOOL) --config job.yaml > run.txt 2>&1; \
 	status=$$?; tail -2 run.txt; \
-	echo "equiv $$(( $$(date +%s) - start )) s" >> $(CURDIR)/$(FLOW_BUILD)/logs/times.txt; \
+	echo "equiv $$(( $$(date +%s) - start )) s" >> $(abspath $(FLOW_BUILD))/logs/times.txt; \
 	exit $$status
 endef
 
