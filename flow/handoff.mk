@@ -3,6 +3,7 @@
 HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER ?= sta
 HANDOFF_EXTRACTOR ?= openroad
@@ -12,6 +13,7 @@ HANDOFF_VIEWS := views
 HANDOFF_TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_SEQ_LIBS = $(foreach vt,L R SL,$(foreach corner,$(HANDOFF_CORNERS),\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_$(corner)_nldm_220123.lib))
+HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),ipr_$(mode)_$(corner).lib))
 HANDOFF_INPUTS = $(LAYOUT_BUILD)/final.odb $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds $(FLOW_BUILD)/scan_chains_final.tsv
 HANDOFF_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(LAYOUT_BUILD) HANDOFF_DIR=$(HANDOFF) \
   HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SPEF=$(HANDOFF)/ipr_CORNER.spef
@@ -33,6 +35,13 @@ $(call handoff_session,handoff_arrival,arrival_$(1),HANDOFF_CORNERS=$(1) HANDOFF
 	  --arrivals $(HANDOFF_WORK)/arrivals_$(1).tsv --output $(HANDOFF)/ipr_func_$(1).sdc
 	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_SHIFT_SDC) --mode shift --corner $(1) \
 	  --arrivals $(HANDOFF_WORK)/arrivals_$(1).tsv --output $(HANDOFF)/ipr_shift_$(1).sdc
+
+endef
+
+# timing model of mode $(1) at corner $(2), in a session of its own
+define handoff_view
+$(call handoff_session,handoff_views,views_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
+  HANDOFF_SDC=$(HANDOFF_WORK)/ipr_$(1)_views.sdc)
 
 endef
 
@@ -74,9 +83,9 @@ handoff:
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner_sdc,$(corner)))
 	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_FUNC_SDC) --mode func --arrivals $(HANDOFF_WORK)/arrivals.tsv \
 	  --no-driving-cell --output $(HANDOFF_WORK)/ipr_func_views.sdc
-	$(call handoff_session,handoff_views,views_SS,HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_WORK)/ipr_func_views.sdc)
-	$(call handoff_session,handoff_views,views_TT,HANDOFF_CORNER=TT HANDOFF_SDC=$(HANDOFF_WORK)/ipr_func_views.sdc)
-	$(call handoff_session,handoff_views,views_FF,HANDOFF_CORNER=FF HANDOFF_SDC=$(HANDOFF_WORK)/ipr_func_views.sdc)
+	@$(PYTHON) scripts/handoff_sdc.py --sdc $(FLOW_SHIFT_SDC) --mode shift --arrivals $(HANDOFF_WORK)/arrivals.tsv \
+	  --no-driving-cell --output $(HANDOFF_WORK)/ipr_shift_views.sdc
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner))))
 	$(call handoff_session,handoff_netlist,netlist,HANDOFF_CORNER=SS)
 	@$(PYTHON) scripts/handoff_lef.py --def $(LAYOUT_BUILD)/final.def --tech-lef $(HANDOFF_TECH_LEF) \
 	  --output $(HANDOFF)/ipr.lef
@@ -90,14 +99,14 @@ handoff:
 # the LEF and Liberty views that are committed, copied from the last hand-off
 handoff-views:
 	@mkdir -p $(HANDOFF_VIEWS)
-	cp $(HANDOFF)/ipr.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ipr_$(corner).lib) $(HANDOFF_VIEWS)/
+	cp $(HANDOFF)/ipr.lef $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) $(HANDOFF_VIEWS)/
 
 # the views against the floorplan, the block's own timing, the source constraints and the
 # extraction of the last whole sign-off run
 HANDOFF_CHECK_LEF = $(PYTHON) scripts/check_lef.py --def $(LAYOUT_BUILD)/final.def --settings flow/settings.tcl \
   --bumps signoff/ipr.bumps.toml --tech-lef $(HANDOFF_TECH_LEF)
-HANDOFF_CHECK_LIB = $(PYTHON) scripts/handoff_lib_check.py --work $(HANDOFF_WORK) --sdc $(HANDOFF_WORK)/ipr_func_views.sdc \
-  --timer $(HANDOFF_TIMER)
+HANDOFF_CHECK_LIB = $(PYTHON) scripts/handoff_lib_check.py --work $(HANDOFF_WORK) --sdc $(HANDOFF_WORK)/ipr_MODE_views.sdc \
+  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --timer $(HANDOFF_TIMER)
 
 # the extraction against sign-off's, from the name map on, past the header that names the date
 handoff_spef_check = if [ -s $(2) ] && cmp -s <(sed -n '/^\*NAME_MAP/,$$p' $(1)) <(sed -n '/^\*NAME_MAP/,$$p' $(2)); \
@@ -148,11 +157,17 @@ handoff-check-fault:
 	@$(HANDOFF_CHECK_LEF) --lef $(HANDOFF_FAULTS)/ipr.lef > $(HANDOFF_FAULTS)/lef.log 2>&1; \
 	  $(call handoff_refused,the abstract,$(HANDOFF_FAULTS)/lef.log,FAIL .*channel 5 closed)
 	@echo "handoff-check-fault: timing model without the hold arc of prs_valid"
-	@cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ipr_$(corner).lib) $(HANDOFF_FAULTS)/views/
+	@cp $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) $(HANDOFF_FAULTS)/views/
 	@$(PYTHON) scripts/handoff_fault.py drop-arc --pin prs_valid --kind hold_rising \
-	  $(HANDOFF)/ipr_TT.lib $(HANDOFF_FAULTS)/views/ipr_TT.lib
+	  $(HANDOFF)/ipr_func_TT.lib $(HANDOFF_FAULTS)/views/ipr_func_TT.lib
 	@$(HANDOFF_CHECK_LIB) --views $(HANDOFF_FAULTS)/views > $(HANDOFF_FAULTS)/lib.log 2>&1; \
 	  $(call handoff_refused,the timing model,$(HANDOFF_FAULTS)/lib.log,FAIL .*prs_valid has)
+	@echo "handoff-check-fault: functional timing model in the place of the shift model at TT"
+	@mkdir -p $(HANDOFF_FAULTS)/views_mode
+	@cp $(addprefix $(HANDOFF)/,$(HANDOFF_LIBS)) $(HANDOFF_FAULTS)/views_mode/
+	@cp $(HANDOFF)/ipr_func_TT.lib $(HANDOFF_FAULTS)/views_mode/ipr_shift_TT.lib
+	@$(HANDOFF_CHECK_LIB) --views $(HANDOFF_FAULTS)/views_mode > $(HANDOFF_FAULTS)/lib_mode.log 2>&1; \
+	  $(call handoff_refused,the shift timing model,$(HANDOFF_FAULTS)/lib_mode.log,FAIL .*rst_core_n has)
 	@echo "handoff-check-fault: scan description from a chain order with two flops swapped"
 	@$(PYTHON) scripts/handoff_fault.py swap-chain --chain 5 --position 100 \
 	  $(FLOW_BUILD)/scan_chains_final.tsv $(HANDOFF_FAULTS)/scan_chains.tsv
@@ -181,4 +196,4 @@ handoff-check-fault:
 	@$(PYTHON) scripts/handoff_sdc_check.py --work $(HANDOFF_FAULTS) --modes func --corners SS \
 	  > $(HANDOFF_FAULTS)/sdc.log 2>&1; \
 	  $(call handoff_refused,the constraints,$(HANDOFF_FAULTS)/sdc.log,FAIL .*func SS)
-	@echo "handoff-check-fault: PASS, 6 of 6 bad copies refused"
+	@echo "handoff-check-fault: PASS, 7 of 7 bad copies refused"

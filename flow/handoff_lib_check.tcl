@@ -12,9 +12,17 @@ foreach port $::env(CHECK_PORTS) {
   set object [get_ports $port]
   set side [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
   foreach {check delay} {setup max hold min} {
+    # A port that reaches registers of both clocks, or a reset pin, ends in a path group for each,
+    # so keep the worst of them.
     set slack none
     foreach path_end [find_timing_paths $side $object -path_delay $delay -group_path_count 1] {
-      set slack [format %.2f [expr {[$path_end slack] * 1e12}]]
+      set value [expr {[$path_end slack] * 1e12}]
+      if {$slack eq "none" || $value < $slack} {
+        set slack $value
+      }
+    }
+    if {$slack ne "none"} {
+      set slack [format %.2f $slack]
     }
     puts $channel "$::env(CHECK_CORNER)\t$port\t$check\t$slack"
   }
