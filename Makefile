@@ -44,7 +44,7 @@ include flow/handoff.mk
 -include scripts/checks.mk
 include scripts/proofs.mk
 
-.PHONY: help ci ci-function ci-layout test model-test cases cases-check function early signoff signoff-parallel signoff-own signoff-run ir-maps
+.PHONY: help ci ci-function ci-layout test model-test cases cases-check function early signoff signoff-parallel signoff-own signoff-own-scan signoff-own-rest signoff-own-last signoff-run ir-maps
 
 help:
 	@echo "make ci          what continuous integration runs (the test command)"
@@ -112,7 +112,10 @@ test: ci
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/logs/signoff_run.log
 SIGNOFF_STEPS = handoff signoff-parallel handoff-check ir-maps doc-picture handoff-check-fault
-SIGNOFF_OWN_STEPS = checks-sim checks-power branch-idle layout-check hold-check spare-check check-faults
+SIGNOFF_OWN_SCAN_STEPS = scan-check
+SIGNOFF_OWN_STEPS = xprop-check loop-run activity-runs power-runs target-check branch-idle layout-check hold-check
+SIGNOFF_OWN_LAST_STEPS = spare-check check-faults
+SIGNOFF_OWN_VARIABLES = CHECK_SPEF=build/handoff/ipr_SS.spef
 
 signoff:
 	$(MAKE) --no-print-directory $(LAYOUT_TARGETS)
@@ -121,8 +124,24 @@ signoff:
 signoff-parallel:
 	$(MAKE) --no-print-directory -j 2 signoff-run signoff-own
 
+# The scan shift simulation, the longest own check, runs beside the others. The spare census and
+# the bad inputs read what both groups wrote, so they come last.
 signoff-own:
-	$(call run_steps,signoff-own,$(SIGNOFF_OWN_STEPS),CHECK_SPEF=build/handoff/ipr_SS.spef)
+	@SECONDS=0; status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff-own-scan signoff-own-rest || status=1; \
+	$(MAKE) --no-print-directory signoff-own-last || status=1; \
+	echo "signoff-own: took $$((SECONDS / 60)) min"; \
+	if [ $$status -ne 0 ]; then echo "signoff-own: FAIL"; exit 1; fi; \
+	echo "signoff-own: every step passed"
+
+signoff-own-scan:
+	$(call run_steps,signoff-own-scan,$(SIGNOFF_OWN_SCAN_STEPS),$(SIGNOFF_OWN_VARIABLES))
+
+signoff-own-rest:
+	$(call run_steps,signoff-own-rest,$(SIGNOFF_OWN_STEPS),$(SIGNOFF_OWN_VARIABLES))
+
+signoff-own-last:
+	$(call run_steps,signoff-own-last,$(SIGNOFF_OWN_LAST_STEPS),$(SIGNOFF_OWN_VARIABLES))
 
 # run each step of $(2) with the variables $(3), even when an earlier one fails
 define run_steps
@@ -137,7 +156,7 @@ define run_steps
 endef
 
 # whole sign-off run of the routed layout; make signoff SIGNOFF_FLAGS=--record writes the record
-signoff-run: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds $(LAYOUT_RTL_TARGET)
+signoff-run: $(LAYOUT_BUILD)/final.def $(LAYOUT_BUILD)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@echo "signoff-run: $(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS), log in $(SIGNOFF_LOG)"
 	@$(SIGNOFF) run $(CONFIG) -j $(LAYOUT_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; status=$$?; \
