@@ -2,51 +2,53 @@ Integration notes
 =================
 
 ``ipr`` is delivered as a flat hard block in ASAP7, with one supply pair, two
-asynchronous clocks and 16 scan chains. It takes the parser stream on
-its west edge and drives the deblocking filter from its east edge. Its
-layout of release 1.1 passed the whole sign-off in run r11, from a clean
-checkout. Release 1.0 passed it in run r07 and again as the release run r08.
-Release 1.1 changes only the scan order, the hold repair and the shift
-constraints of the reset ports, with the same outline, pins and RTL.
-Release 1.2's layout is a metal-only ECO of the clock-branch wake change on
-a base that lays out the release 1.1 RTL again with spare cells (runs r13
-and r14, section Spare cells and metal-only changes). Its sign-off is
-recorded in *sunchales-ipr*, section Status. A figure named r07 or r08
-below was measured on release 1.0's layout and was not taken again for
-release 1.1, where sign-off's port checks passed in r11 (port-register
-skew 37.8 ps at SS against 62.5 ps). Every figure below names the run that
-measured it. Coordinates are in micrometres, in the block's own
-frame with the origin at the south-west corner of the die, and assume
-orientation R0.
+asynchronous clocks and 16 scan chains. It takes the parser stream on its
+west edge and drives the deblocking filter from its east edge. The delivered
+layout is a metal-only ECO on a base with spare cells. The base lays out the
+frozen RTL, and the ECO joins spare cells by metal to make the clock-branch
+wake change. Run r17 built that layout from a clean checkout and signed it
+off, and its release run on the same build gave SIGNOFF PASS. What each
+release changed is recorded in *Release notes*.
 
-The GDS (``build/handoff/ipr.gds``, written by ``make handoff``) fills
-every row with filler and decap cells besides the taps, and has no metal
-fill, since the kit's rule deck has no density rules. Its 11 SRAMs are empty
-cells of the same names and outlines, as the kit's memories have no layout:
-merge the real memories' layouts at the top.
+Every figure below names the run that measured it. Most come from r17, from
+its sign-off run, its own checks or its ``make handoff``. A figure that r17
+did not measure names the older run that did and says that it was not
+measured again. Coordinates are in micrometres, in the block's own frame
+with the origin at the south-west corner of the die, and assume orientation
+R0.
 
 The ports, their timing and the handshake rules are specified in *Ports and
 interface*. The clocks, resets and test modes inside the block are specified
-in *Intra prediction and reconstruction unit*.
+in *Intra prediction and reconstruction unit*. The power of each load and
+the static drop of each rail are given in *Power results*.
+
+The GDS (``build/handoff/ipr.gds``, written by ``make handoff``) fills every
+row with filler and decap cells besides the taps (210,193 and 8,674 in r17),
+and has no metal fill, since the kit's rule deck has no density rules. Its 11
+SRAMs are empty cells of the same names and outlines, because the kit's
+memories have no layout. You must merge the real memories' layouts at the top
+level.
 
 
 Outline and pins
 ----------------
 
 The die is 316.71 x 211.14 um (66,870 um2) and the core is inset by 1.08 um
-on every side, from (1.08, 1.08) to (315.63, 210.06) (r07). Every signal pin
-is a rectangle 0.024 um wide that reaches 0.084 um into the die from its
-edge. The north edge has no pins. The south edge has none between x = 81.46
-and 133.90, where the transpose macros stand against it.
+on every side, from (1.08, 1.08) to (315.63, 210.06) (r17, final DEF). The
+block has 234 signal pins, 198 on M4 and 36 on M5 (r17, final DEF and LEF).
+Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
+die from its edge. The north edge has no pins. The transpose macros stand
+against the south edge from x = 83.46 to 131.90, and no pin lies in front of
+them.
 
-.. list-table:: Pin groups (DEF of r07)
+.. list-table:: Pin groups (final DEF of r17)
    :header-rows: 1
    :widths: 30 10 10 50
 
    * - pins
      - side
      - layer
-     - pin centres (r07)
+     - pin centres (r17)
    * - ``rst_prs_n``, ``prs_valid``, ``prs_ready``, ``clk_prs``
      - west
      - M4
@@ -86,9 +88,9 @@ and 133.90, where the transpose macros stand against it.
      - x = 215.148 to 217.068
 
 West pins are centred at x = 0.042, east pins at x = 316.668 and south pins
-at y = 0.042 (r07). Only ``clk_core`` is fixed by the floorplan. The other
-pins are spread along their edge by the pin placer, and a new layout can
-move them within their side.
+at y = 0.042 (r17). Only ``clk_core`` is fixed by the floorplan. The pin
+placer spreads the other pins along their edge, so a new base layout can move
+them within their side.
 
 
 Clocks
@@ -97,69 +99,75 @@ Clocks
 ``clk_core`` (1.250 ns) and ``clk_prs`` (1.876 ns) are asynchronous to each
 other. Each drives a propagated tree inside the block with no clock gate at
 the root. Below the root, ``clk_core`` reaches each major unit through a
-branch clock gate. The table gives the insertion delay from each clock port
-to the block's registers, taken from the sign-off timing reports.
+branch clock gate. The table gives the arrival from each clock port at the
+block's clock pins, taken from the sign-off timing tables.
 
-.. list-table:: Clock insertion and skew (sign-off of r07)
+.. list-table:: Clock arrival and skew (sign-off of r17)
    :header-rows: 1
    :widths: 12 8 12 14 18 10 26
 
    * - clock
      - corner
-     - registers
-     - mean arrival (r07)
-     - earliest to latest (r07)
-     - skew (r07)
-     - port registers, worst distance from the mean (r07)
+     - clock pins
+     - mean arrival (r17)
+     - earliest to latest (r17)
+     - skew (r17)
+     - port registers, worst distance from the mean (r17)
    * - ``clk_core``
      - SS
-     - 19,403
-     - 373.0 ps
-     - 351.8 to 409.9 ps
-     - 58.1 ps
-     - 36.8 ps over 100 registers, at most 62.5 ps
+     - 19,412
+     - 365.4 ps
+     - 326.4 to 479.6 ps
+     - 153.1 ps
+     - 32.0 ps over 99 registers, at most 62.5 ps
    * - ``clk_core``
      - FF
-     - 19,403
-     - 222.0 ps
-     - 210.7 to 233.6 ps
-     - 22.9 ps
-     - 11.4 ps
+     - 19,412
+     - 217.6 ps
+     - 199.8 to 271.6 ps
+     - 71.8 ps
+     - 12.1 ps
    * - ``clk_prs``
      - SS
      - 2,082
-     - 147.9 ps
-     - 141.5 to 154.3 ps
-     - 12.8 ps
-     - 6.5 ps over 2,057 registers, at most 93.8 ps
+     - 153.2 ps
+     - 147.8 to 159.6 ps
+     - 11.8 ps
+     - 6.4 ps over 2,057 registers, at most 93.8 ps
    * - ``clk_prs``
      - FF
      - 2,082
-     - 86.8 ps
-     - 79.7 to 92.8 ps
-     - 13.1 ps
-     - 7.1 ps
+     - 89.6 ps
+     - 82.8 to 95.5 ps
+     - 12.7 ps
+     - 6.8 ps
 
-The shift mode runs the same trees at 10.0 ns with the same insertion and
-skew. Its port registers include those of the scan ports, and their
-worst distance from the mean is 36.8 ps at SS on ``clk_core`` (r07), against
-500 ps. The worst clock-pin slew is 34.14 ps at TT (r07), against a limit of
-60 ps.
+The clock pins of ``clk_core`` include the 9 lock-up latches of the scan
+chains. The 682 registers of the neighbor stores arrive last, 458 to 480 ps
+at SS, and every other register of ``clk_core`` lies between 326 and 381 ps
+(r17). No port register is among the late group in the functional mode.
+
+The shift mode runs the same trees at 10.0 ns with the same arrivals (r17).
+Its port registers include those of the scan ports, and their worst distance
+from the mean is 114.2 ps at SS on ``clk_core`` (r17), against 500 ps. That
+register (``u_nbr.fill_top_source[0]``) is one of the late group of the
+neighbor stores. The worst clock-pin slew is 33.4 ps at TT (r17), against a
+limit of 60 ps.
 
 The input and output delays of the specification count from the mean
 arrival at the block's registers, not from the clock port. You must clock
 the top-level registers that drive or capture the block's ports (the
 parser's on ``clk_prs``, the deblocking filter's on ``clk_core``) so that
 their clock arrives together with the block's registers, which is the
-arrival at the block's clock port plus the mean insertion delay above, at SS
-and at FF alike. Note that the insertion of ``clk_core`` falls from
-373.0 ps at SS to 222.0 ps at FF (r07). A top-level tree of a different
-make-up will not follow it at both corners without care.
+arrival at the block's clock port plus the mean arrival above, at SS and at
+FF alike. Note that the mean arrival of ``clk_core`` falls from 365.4 ps at
+SS to 217.6 ps at FF (r17). A top-level tree of a different make-up will not
+follow it at both corners without care.
 
 A top-level register clocked late gains setup on a path that enters it from
 the block and loses the same on a path that leaves it toward the block. An
 early one does the reverse. Hold is the tighter side, because every minimum
-outside delay is 0. At FF the ``prs_data`` inputs keep 14.7 ps of hold (r07),
+outside delay is 0. At FF the ``prs_data`` inputs keep 5.5 ps of hold (r17),
 so a parser register must not be clocked earlier than the block's mean by
 more than that plus its own clock-to-output and wire delay. The two clocks
 need no balancing against each other in either mode, because every path
@@ -171,9 +179,9 @@ Resets
 
 ``rst_core_n`` and ``rst_prs_n`` are active low. Assertion is asynchronous
 at the ports, and each release is synchronized inside the block into both
-clocks. You need no synchronizer at the top level. The path from each
-reset port to its synchronizers is bounded to 1.250 ns, and the recovery
-check on them passes with 511.2 ps at SS (r07).
+clocks. You need no synchronizer at the top level. The path from each reset
+port to its synchronizers is bounded to 1.250 ns, and the recovery check on
+them passes with 1,016.3 ps at SS (r17).
 
 You must hold either reset asserted for at least 16 cycles of ``clk_prs``
 (30.0 ns) with both clocks running. The derivation of that length is in
@@ -215,7 +223,7 @@ left inside is the period less the maximum outside delay and the setup
 uncertainty, and what the block uses of it is that budget less the worst
 setup slack.
 
-.. list-table:: Functional mode, setup at SS and hold at FF (sign-off of r07)
+.. list-table:: Functional mode, setup at SS and hold at FF (sign-off of r17)
    :header-rows: 1
    :widths: 17 10 11 11 14 14 13 10
 
@@ -223,108 +231,139 @@ setup slack.
      - clock
      - outside, max
      - left inside
-     - worst setup slack (r07)
-     - used inside (r07)
-     - worst hold slack, FF (r07)
+     - worst setup slack (r17)
+     - used inside (r17)
+     - worst hold slack, FF (r17)
      - direction
    * - ``prs_valid``
      - ``clk_prs``
      - 700 ps
      - 1,119.7 ps
-     - 685.1 ps
-     - 434.6 ps
-     - 28.0 ps
+     - 663.0 ps
+     - 456.8 ps
+     - 30.8 ps
      - in
    * - ``prs_data``
      - ``clk_prs``
      - 700 ps
      - 1,119.7 ps
-     - 785.6 ps
-     - 334.1 ps
-     - 14.7 ps
+     - 774.7 ps
+     - 345.0 ps
+     - 5.5 ps
      - in
    * - ``prs_ready``
      - ``clk_prs``
      - 750 ps
      - 1,069.7 ps
-     - 828.5 ps
-     - 241.2 ps
-     - 88.1 ps
+     - 819.2 ps
+     - 250.5 ps
+     - 93.8 ps
      - out
    * - ``dbk_valid``
      - ``clk_core``
      - 625 ps
      - 587.5 ps
-     - 243.8 ps
-     - 343.7 ps
-     - 144.0 ps
+     - 273.1 ps
+     - 314.4 ps
+     - 136.6 ps
      - out
    * - ``dbk_data``
      - ``clk_core``
      - 625 ps
      - 587.5 ps
-     - 188.4 ps
-     - 399.1 ps
-     - 60.0 ps
+     - 172.5 ps
+     - 415.0 ps
+     - 56.8 ps
      - out
    * - ``dbk_ready``
      - ``clk_core``
      - 560 ps
      - 652.5 ps
-     - 171.2 ps
-     - 481.3 ps
-     - 82.6 ps (r05)
+     - 188.4 ps
+     - 464.1 ps
+     - 69.3 ps
      - in
    * - ``scan_in[1:0]``
      - ``clk_prs``
      - 938 ps
      - 881.7 ps
-     - 689.2 ps
-     - 192.5 ps
-     - 23.0 ps
+     - 694.0 ps
+     - 187.7 ps
+     - 20.2 ps
      - in
    * - ``scan_in[15:2]``
      - ``clk_core``
      - 625 ps
      - 587.5 ps
-     - 259.8 ps
-     - 327.7 ps
-     - 25.9 ps
+     - 299.8 ps
+     - 287.7 ps
+     - 9.1 ps
      - in
    * - ``scan_out[1:0]``
      - ``clk_prs``
      - 938 ps
      - 881.7 ps
-     - 477.9 ps
-     - 403.8 ps
-     - 149.6 ps
+     - 547.5 ps
+     - 334.2 ps
+     - 148.7 ps
      - out
    * - ``scan_out[15:2]``
      - ``clk_core``
      - 625 ps
      - 587.5 ps
-     - 221.6 ps
-     - 365.9 ps
-     - 75.4 ps
+     - 281.4 ps
+     - 306.1 ps
+     - 78.8 ps
      - out
 
-Of the functional ports, the tightest path is ``dbk_ready`` into the write
-slot of the output stage (r07). In the shift mode every port has 5,000 ps
-outside. The worst setup slack on a data or scan port is 4,296.2 ps at SS, on
-``scan_out[1]`` (r07). The resets, which act synchronously at the flops in
-this mode, keep less, 2,941.4 ps at SS on ``rst_prs_n`` (r07). Hold in the
-shift mode equals the functional figures above. From release 1.1 on, the
-shift constraints hold each reset port only against the clock of the
-register that it reaches: both ports carry input delays against both
-clocks, and the hold window given against the other clock describes a launch
-that never reaches that register. Setup from either reference stays timed.
+Of the functional ports, ``dbk_data[43]`` from the head register of the
+output stage keeps the least setup slack (r17). Of the inputs, the tightest
+is ``dbk_ready`` into the enable of the head's clock gate in the output
+stage.
+
+In the shift mode every port has 5,000 ps outside. The worst setup slack on
+a data or scan port is 4,285.0 ps at SS, on ``dbk_data[43]`` (r17). The
+resets, which act synchronously at the flops in this mode, keep less,
+3,622.7 ps at SS on ``rst_prs_n`` (r17). Hold in the shift mode equals the
+functional figures above (r17). The removal checks of the reset
+synchronizers keep 14.6 ps at FF, on ``rst_prs_n`` (r17). The shift
+constraints hold each reset port only against the clock of the register
+that it reaches. Both ports carry input delays against both clocks, and the
+hold window given against the other clock describes a launch that never
+reaches that register. Setup from either reference stays timed.
 
 The sign-off timing table keeps only the worst path of each endpoint. An
 output figure is therefore exact, and an input figure is the worst over the
 endpoints whose worst path starts at that port (2,056 endpoints for
-``prs_data``, 19 for ``prs_valid`` and 9 for ``dbk_ready`` at SS, r07). At FF
-in r07 no endpoint has its worst hold path from ``dbk_ready``, so the hold
-figure of that port is still the one of r05.
+``prs_data``, 19 for ``prs_valid`` and 9 for ``dbk_ready`` at SS, r17).
+
+
+Timing views
+------------
+
+``make handoff`` writes one Liberty view for each mode and corner, and each
+corner in a separate run of the timer. ``views/ipr_func_SS.lib``, ``ipr_func_TT.lib`` and
+``ipr_func_FF.lib`` model the functional mode. ``views/ipr_shift_SS.lib``,
+``ipr_shift_TT.lib`` and ``ipr_shift_FF.lib`` model the scan shift mode,
+with ``scan_en`` and ``test_mode`` held at 1 and both clocks at the shift
+period. The abstract is ``views/ipr.lef``. ``make handoff`` writes them into
+``build/handoff``, and ``make handoff-views`` copies them into ``views/``.
+
+``make handoff-check`` loads all six views and compares each with flat timing
+of the routed netlist under the stand-alone constraints of the same mode and
+corner (below). ``make handoff-check-fault`` shows the check refusing bad
+copies, among them a functional view put in place of a shift view.
+
+The functional views were written from a copy of the constraints without
+the driving cell, so that it does not enter every arc. Each has 234 pins,
+150 setup, 146 hold and 164 clock-to-output arcs (r17). Against flat timing,
+their input slacks agree within 0.01 ps, and their output slacks are 1.7 to
+12.0 ps lower (r17), so the views are slightly pessimistic at the outputs.
+The clock insertion that they carry reaches 471.0 ps at SS and 269.0 ps at
+FF for ``clk_core``, and 145.4 ps and 89.2 ps for ``clk_prs`` (r17). Run r17
+wrote these views as ``ipr_SS.lib``, ``ipr_TT.lib`` and ``ipr_FF.lib`` and
+checked those three. The shift views are newer than r17, and no whole run
+has yet written or checked them.
 
 
 Stand-alone constraints
@@ -334,7 +373,7 @@ Stand-alone constraints
 as six files, one for each mode and corner: ``build/handoff/ipr_func_SS.sdc``,
 ``ipr_func_TT.sdc`` and ``ipr_func_FF.sdc`` for the functional mode, and
 ``ipr_shift_SS.sdc``, ``ipr_shift_TT.sdc`` and ``ipr_shift_FF.sdc`` for scan
-shift. Each source nothing. They are generated by ``scripts/handoff_sdc.py``
+shift. Each sources nothing. They are generated by ``scripts/handoff_sdc.py``
 from ``constraints/ipr_func.sdc`` and ``constraints/ipr_shift.sdc``, which
 sign-off reads, in this way:
 
@@ -342,70 +381,67 @@ sign-off reads, in this way:
   uncertainties, derates, case settings, port drivers and loads, and every
   exception with the reason written above it stand as in ``constraints/``.
 * The source counts each port budget from the mean clock arrival at the
-  block's registers, which a helper of the sign-off tool finds at run time:
-  it names the register whose clock pin lies nearest to that mean. The
-  generator drops the line that sources the helper and the two lines that
+  block's registers. A Tcl procedure of the sign-off tool finds that mean at
+  run time and names the register whose clock pin lies nearest to it. The
+  generator drops the line that sources the procedure and the two lines that
   call it, and writes each ``set_input_delay`` and ``set_output_delay`` with
   its budget as a number against that register's clock pin
   (``-reference_pin``), with ``set_propagated_clock [all_clocks]`` after the
   clock definitions.
-* The register is found as sign-off finds it: in a session of the router's
+* The register is found as sign-off finds it, in a run of the router's
   timer with that corner alone loaded, on the routed database and its
   extraction. The register nearest the mean differs between corners, and so
   does the clock path that it shares with each port's register, which the
   timer removes as common path pessimism. One register for all corners gave
-  scan output slacks up to 30.9 ps away from sign-off's at SS (r07), so each
-  corner has its own file.
+  scan output slacks up to 30.9 ps away from sign-off's at SS (r07, not
+  measured again), so each corner has its own file.
 * The header of each file gives the mean clock arrival at that corner and the
   reference pin. To time the block with ideal clocks instead, add the mean
   arrival to each input delay and take it from each output delay.
 
-.. list-table:: Reference registers and mean arrivals (make handoff of r08)
+.. list-table:: Reference registers and mean arrivals (make handoff of r17)
    :header-rows: 1
    :widths: 10 12 13 65
 
    * - corner
      - clock
-     - mean arrival
-     - reference pin
+     - mean arrival (r17)
+     - reference pin (r17)
    * - SS
      - ``clk_core``
-     - 373.0 ps
-     - ``u_refb.tail_cb[78]$_DFF_P_/CLK``
+     - 365.4 ps
+     - ``u_recon.next_info[7]$_DFF_P_/CLK``
    * - SS
      - ``clk_prs``
-     - 148.0 ps
-     - ``u_afifo.g_entry[7].word[112]$_DFF_P_/CLK``
+     - 153.3 ps
+     - ``u_afifo.g_entry[1].word[91]$_DFF_P_/CLK``
    * - TT
      - ``clk_core``
-     - 276.5 ps
-     - ``u_itx.u_row.g_buffer[1].word[39]$_DFF_P_/CLK``
+     - 270.7 ps
+     - ``u_refb.g_entry[133].value[5]$_DFF_P_/CLK``
    * - TT
      - ``clk_prs``
-     - 108.6 ps
-     - ``u_afifo.g_entry[4].word[120]$_DFF_P_/CLK``
+     - 112.3 ps
+     - ``u_afifo.g_entry[5].word[87]$_DFF_P_/CLK``
    * - FF
      - ``clk_core``
-     - 222.1 ps
-     - ``u_itx.u_row.g_buffer[29].word[60]$_DFF_P_/CLK``
+     - 217.6 ps
+     - ``u_refb.g_entry[164].value[7]$_DFF_P_/CLK``
    * - FF
      - ``clk_prs``
-     - 86.7 ps
-     - ``u_afifo.g_entry[10].word[63]$_DFF_P_/CLK``
+     - 89.5 ps
+     - ``u_afifo.g_entry[10].word[29]$_DFF_P_/CLK``
 
-``make handoff-check`` times every port but the clocks at SS, TT and FF in
-both modes, once under each stand-alone file and once under
-``constraints/``, and requires the setup and hold slacks to agree within
-0.05 ps. In r08 they agreed exactly (458 port slacks in the functional mode
-and 460 in shift, at each corner). ``make handoff-check-fault`` shows the
-check refusing a copy with one input budget cut by 50 ps.
+The same register serves both modes at a corner. ``make handoff-check``
+times every port but the clocks at SS, TT and FF in both modes, once under
+each stand-alone file and once under ``constraints/``, and requires the
+setup and hold slacks to agree within 0.05 ps. In r17 they agreed exactly
+(458 port slacks in the functional mode and 460 in shift, at each corner).
 
-Two things the integrator's timer must accept: the clock-domain exceptions
+The integrator's timer must accept two things. The clock-domain exceptions
 select the synchronizers' first stages and the FIFO's read registers by name
 through a small Tcl procedure (``register_pins``), defined in the file as in
-the source; and ``set_driving_cell`` names ``BUFx2_ASAP7_75t_R``. The
-timing models in ``views/`` were written from a copy without the driving
-cell, so that it does not enter every arc.
+the source. And ``set_driving_cell`` names ``BUFx2_ASAP7_75t_R``.
 
 
 Frame-memory channels on M7
@@ -418,12 +454,12 @@ pitch) on a 12.288 um pitch. The floorplan starts the pattern at the west
 edge of the die, and channel k (k = 0 to 25) runs from x = 12.288 k to
 12.288 k + 4.096.
 
-.. list-table:: M7 channels (floorplan script and DEF of r07)
+.. list-table:: M7 channels (final DEF and LEF of r17)
    :header-rows: 1
    :widths: 30 70
 
    * - channel
-     - x range (r07)
+     - x range (r17)
    * - first (k = 0)
      - 0 to 4.096
    * - second (k = 1)
@@ -436,12 +472,257 @@ on across the top level puts its next channel at x = 319.488, 2.778 um past
 the east edge. The block's M7 tracks lie at x = 0.016 + 0.064 n, so place
 the block on the 0.064 um grid in x to keep the channel tracks on the top
 level's. The block's signal wiring and its M7 power straps stay out of every
-channel. The LEF abstract ``views/ipr.lef`` is written by ``make handoff``
-(into ``build/handoff``, and copied into ``views/`` by ``make handoff-views``).
-It leaves the channels open on M7 for the top-level router and blocks the
-rest of M7 over the block, which carries the block's own wiring. Its pins
-carry no antenna area: the kit's technology LEF defines no antenna rules,
-and sign-off has no antenna check to run in this kit, so none was computed.
+channel. None of the 43,143 M7 shapes of the routed nets lies in a channel
+(r17, ``make handoff-check``). The LEF abstract leaves the channels open on
+M7 for the top-level router and blocks the rest of M7 over the block, which
+carries the block's own wiring. Its pins carry no antenna area, because the
+kit's technology LEF defines no antenna rules and sign-off has no antenna
+check to run in this kit.
+
+
+Supply and bumps
+----------------
+
+The block has one supply, VDD at 0.63 V at SS, and its ground VSS. The grid
+rises from M1 and M2 rails through M5, M6 and M7 straps to a mesh on M8 and
+M9, which carry power only and cover the block. Route no top-level signal
+over the block on M8 or M9.
+
+.. list-table:: Mesh under the bumps (final DEF of r17)
+   :header-rows: 1
+   :widths: 10 16 10 32 32
+
+   * - layer
+     - direction
+     - width
+     - VDD centres (r17)
+     - VSS centres (r17)
+   * - M8
+     - horizontal
+     - 1.6 um
+     - y = 4.78 + 5.4 n, 39 stripes to y = 209.98
+     - y = 2.08 + 5.4 n, 39 stripes to y = 207.28
+   * - M9
+     - vertical
+     - 1.6 um
+     - x = 4.78 + 5.4 n, 58 stripes to x = 312.58
+     - x = 2.08 + 5.4 n, 59 stripes to x = 315.28
+
+The block is laid out for a 50 um area array of bumps centred on the die,
+six columns by four rows with VDD and VSS in a checkerboard, 12 bumps of
+each net. The bump centres lie at x = 33.355 + 50 i and y = 30.570 + 50 j.
+
+.. list-table:: Bump nets by centre
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y \\ x
+     - 33.355
+     - 83.355
+     - 133.355
+     - 183.355
+     - 233.355
+     - 283.355
+   * - 180.570
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 130.570
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 80.570
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 30.570
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The IR analysis feeds each bump at the M9 points of its net under a 20 um
+landing pad, 173 points for VDD and 164 for VSS, and the LEF's supply pins
+cover every one of them (r17). You must place the block so that the
+top-level bump array falls on these centres with the same nets. If it falls
+elsewhere, the drop figures do not hold, and the analysis must be run again
+with the sources moved. Both the bump array and the M7 channel pattern fix
+the block's x position, modulo 50 um and 12.288 um, and the top-level plan
+must choose the two grids together.
+
+Use sign-off's full-load power of 68.49 mW (r17) for the supply and the
+package. At 0.63 V that is 108.7 mA per rail, about 9.1 mA per bump, and at
+1.25 times full load 85.6 mW, 135.9 mA per rail and 11.3 mA per bump. These
+currents are derived from the total power and were not measured at the bumps.
+
+
+IR drop budget
+--------------
+
+The specification allows a static drop of 3% per rail at 1.25 times
+full-load power, which is 18.9 mV at 0.63 V. The drops of the block, the
+top-level grid, the bumps and the package add. The block is signed off at
+full load to 2.4%, which is 3% at 1.25 times because static drop is linear
+in the load current. The sign-off treats the bump points as ideal sources,
+so its figures are the block's own share only. *Power results*, section
+Static IR drop, gives them for both rails.
+
+Scaled to 1.25 times full load, the block's drop leaves 1.79% (11.28 mV) on
+VDD and 1.67% (10.49 mV) on VSS for the top-level grid, the bumps and the
+package (r17). Note that the block's own limit of 2.4% at full load takes the
+whole 3% by itself. The top level therefore has only what the block leaves,
+and that share shrinks whenever a new layout raises the block's drop.
+
+
+Scan and test
+-------------
+
+The block has 16 scan chains. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``, and chains 0 and 1 are on ``clk_prs`` and the others on
+``clk_core``. No chain mixes the two clocks. For shift you set
+``test_mode`` to 1 and ``scan_en`` (active high) to 1, hold both resets at 1,
+and run both clocks at 100 MHz. ``scan_en`` is also the test enable of every
+clock gate and opens them all while it is 1. ``test_mode`` bypasses the reset
+synchronizers. The eight flops of the reset synchronizers and the 112 spare
+flops are in no chain.
+
+.. list-table:: Chains (r17, scan description)
+   :header-rows: 1
+   :widths: 24 16 20 24 16
+
+   * - chains
+     - clock
+     - flops (r17)
+     - ``scan_out`` against ``scan_in`` (r17)
+     - lock-up latches (r17)
+   * - 0 and 1
+     - ``clk_prs``
+     - 1,039 each
+     - inverted
+     - none
+   * - 3, 5, 12, 13 and 14
+     - ``clk_core``
+     - 1,385 each
+     - inverted
+     - 2 on chain 12
+   * - 2, 4, 6 to 11 and 15
+     - ``clk_core``
+     - 1,386 each
+     - not inverted
+     - 2 each on chains 4, 8 and 15, 1 on chain 6
+
+The chains follow the clock trees. The flops of one branch clock gate stay
+together, and inside a branch each flop captures from one clocked no earlier.
+Where a chain passes from one branch to the next, a lock-up latch
+(``DLLx1``, named ``scan_lockup_C_K``) stands on the link. It is open while
+the launching flop's clock is low, so it holds the shifted bit for half a
+period and the next flop may be clocked late. A latch is not a shift stage,
+so a chain's shift length is its number of flops. The delivered layout has
+9 such latches and 21,477 scan flops (r17).
+
+Each scan flop drives the next from its inverted output, so a value inverts
+at every stage and a chain of odd length returns the complement of what
+entered it. ``make handoff`` writes the scan description
+(``build/handoff/ipr_scan.txt``), which lists each chain's clock and its
+flops in order from ``scan_in[n]`` to ``scan_out[n]``, so you can take each
+flop's polarity from its position. It has one ``lockup`` line for each
+lock-up latch, with the positions it joins, its cell, clock and branch gate.
+Loading the longest chain takes 1,386 shift cycles, 13.86 us at 100 MHz.
+
+The scan shift simulation through every chain passed on the routed netlist
+(r17, own check), with 288,987 ``scan_out`` bits and 300,678 flop states
+compared. It runs without cell delays, so shift timing rests on sign-off's
+shift mode. Writing the description also traces every scan flop's and every
+clock gate's enable back through buffers to the port. All 425 clock gates
+and every scan flop take ``scan_en`` without inversion (``make handoff`` of
+r17), and ``make handoff-check-fault`` shows this refusing a netlist with one
+clock gate's enable tied low.
+
+.. list-table:: Shift timing at 100 MHz (sign-off of r17)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - paths
+     - worst setup slack, SS (r17)
+     - worst hold slack, FF (r17)
+   * - scan links into the scan input of a flop
+     - 4,385.2 ps
+     - 5.1 ps
+   * - links into a lock-up latch
+     - 4,600.1 ps
+     - 25.1 ps
+   * - every path of the shift mode
+     - 869.4 ps
+     - 4.4 ps
+
+The worst setup path of the shift mode is a FIFO crossing under its 1.250 ns
+maximum delay, and the worst hold path is the write data of a transpose
+macro, as in the functional mode. The scan ports are in section Port
+budgets.
+
+Timing views by mode
+~~~~~~~~~~~~~~~~~~~~
+
+``views/`` holds a Liberty model of the block for each mode and corner. Use
+``ipr_shift_SS.lib``, ``ipr_shift_TT.lib`` or ``ipr_shift_FF.lib`` while
+``scan_en`` and ``test_mode`` are held at 1, and ``ipr_func_SS.lib``,
+``ipr_func_TT.lib`` or ``ipr_func_FF.lib`` in every other mode. Each view
+was written in a session of its own, from its mode's stand-alone
+constraints without the driving cell. In the shift views both clocks run at
+10.0 ns with 300 ps of setup uncertainty. They have the same 234 pins as the
+functional views, and ``scan_en`` and ``test_mode`` carry no arcs, so you
+must hold them steady during shift. Every other input has setup and hold
+arcs and every output a clock-to-output arc. The two modes' views differ
+only at the resets and in the minimum period. Because ``test_mode`` bypasses
+the reset synchronizers, ``rst_core_n`` and ``rst_prs_n`` have setup and
+hold arcs in the shift views.
+
+.. list-table:: Scan arcs of the shift views at the smallest slew and load, in ps (make handoff on the delivered layout)
+   :header-rows: 1
+
+   * - corner
+     - ``scan_out`` clock to output
+     - ``scan_in`` setup
+     - ``scan_in`` hold
+   * - SS
+     - 409.8 to 624.7
+     - -201.5 to 29.7
+     - 26.9 to 281.3
+   * - TT
+     - 300.4 to 462.8
+     - -144.4 to 16.3
+     - 22.9 to 203.8
+   * - FF
+     - 240.2 to 371.9
+     - -122.2 to 9.8
+     - 20.6 to 167.9
+
+Under the shift constraints the views give the ``scan_in`` slacks of flat
+timing of the routed netlist to within 0.01 ps. Their ``scan_out`` slacks
+read up to 25.7 ps lower at SS, because a model cannot credit the clock path
+that a chain's last flop shares with the reference register. The views leave
+out the port budgets, the driving cell and every exception with a
+``-through`` or ``-to`` point. The resets' hold against the other clock,
+which the shift constraints declare false, therefore stays in the model and
+is pessimistic (152.5 ps from ``rst_core_n`` into ``clk_prs`` at SS, against
+296.4 ps in flat timing). A capture cycle has no view.
+
+``scan_en`` and ``test_mode`` are constant by case analysis in both
+signed-off modes, and no path from them is timed. You must let ``scan_en``
+settle before the first shift edge and before a capture edge. A capture
+cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a signed-off mode,
+so its timing is not checked.
 
 
 Spare cells and metal-only changes
@@ -449,8 +730,7 @@ Spare cells and metal-only changes
 
 The base layers carry 112 clusters of spare cells, so that a late logic fix
 can be made in the metal layers alone. A cluster holds 14 cells, fixed and
-abutting in one row 6.26 um wide. Each cell is named
-``spare_<cluster>_<type>``.
+abutting in one row. Each cell is named ``spare_<cluster>_<type>``.
 
 .. list-table:: Cells of a cluster
    :header-rows: 1
@@ -504,27 +784,36 @@ abutting in one row 6.26 um wide. Each cell is named
 
 Every input of a cluster, clock, data, scan and enable pins included, is on
 the net ``spare_<cluster>_low`` from the cluster's own tie-low cell, never
-straight on a rail, and every output is open. Sizing, buffering and repair
-leave the gates, the buffer, the hold cell, the ties and the tie net alone,
-because they are dont_touch. The flop and the clock gate are not dont_touch,
-because a dont_touch flop stops the clock tree builder. Their clock pins are
-tied, so no tree reaches them, and the scan stages, the scan check and every
-other count of flops pass over ``spare_*`` by name.
+straight on a rail, and every output is open. The gates, the buffer, the
+hold cell, the ties and the tie net are dont_touch, so sizing, buffering and
+repair leave them alone. The flop and the clock gate are not, because a
+dont_touch flop stops the clock tree builder (*Design review*, finding S2).
+Their clock pins are tied, so no tree reaches them, and the scan stages, the
+scan check and every other count of flops pass over ``spare_*`` by name.
+
+The ECO's finish stage sets dont_touch again on every spare gate that the
+ECO left unused, in its final database, and leaves the spare flops and clock
+gates without it. The spare census (``make spare-check``, part of ``make
+signoff``) reports how many unused spare gates have dont_touch and how many
+lack it, and fails if one lacks it. ``make check-faults`` shows it refusing
+a database with one unused gate without dont_touch. This count and its bad
+input are newer than r17, and no whole run has made them yet.
 
 The clusters stand on a grid of 13 columns by 9 lines over the core at a
-pitch of 24.20 by 23.22 um (r13), each on the free row span nearest to its
-grid point. The 9 points under the macros have no row within about 12 um and
-get none, which leaves 108 grid clusters (r13). Four control clusters stand
-beside the logic on the free clock: ``parse`` beside the packet decoder,
-``fifo_read`` beside the FIFO read side and ``seq`` beside the sequencer,
-each at the mean place of that logic after global placement, and
-``branch`` 6 um west of the middle of the core registers, beside the branch
-enable flops. The 112 clusters hold 1,568 cells (1,456 spares and 112
-tie-low cells) on 189 um2, and at global placement no register was more
-than 26.2 um from a spare of any type (r13).
+pitch of 24.20 by 23.22 um, each on the free row span nearest to its grid
+point. The 9 points under the macros have no row near them and get none,
+which leaves 108 grid clusters (r17, spare census). Four control clusters
+stand beside the logic on the free clock. Three stand at the mean place of
+their logic after global placement, ``parse`` at (59.3, 93.8) beside the
+packet decoder, ``fifo_read`` at (19.1, 161.1) beside the FIFO read side and
+``seq`` at (100.8, 106.5) beside the sequencer. The fourth, ``branch`` at
+(173.8, 84.6), stands beside the branch enable flops (r17). The 112 clusters hold 1,568 cells
+(1,456 spares and 112 tie-low cells). In the delivered layout no register is
+more than 26.0 um (Manhattan) from an unused spare of each type, except
+``and2``, of which the ECO used four, at up to 35.2 um (r17, spare census).
 
 The map of every cluster is ``doc/spare_map.tsv``. It is generated by
-``scripts/spare_map.py`` (``make spare-map``) from the layout's spare table
+``scripts/spare_map.py`` (``make spare-map``) from the base's spare table
 (``spares.tsv``, written by the spare stage into ``build/flow``) and the
 ECO's used-spares table (``build/eco/spares_used.tsv``). Its first line says
 so, and a line of column names follows. The script fails, and leaves the
@@ -550,17 +839,17 @@ that is not in the spare table, or a table without spares.
      - the cluster's spares that an ECO has used, separated by commas, or
        empty
 
-Release 1.2's ECO used eight gates (r14). The first three clusters below
+The delivered ECO uses eight gates (r17). The first three clusters below
 decode the end of a packet from the packet decoder's remaining-beat count,
 and ``g06_04`` stands beside the gate that feeds the sequencer branch's
 enable flop.
 
-.. list-table:: Spares used by release 1.2 (r14)
+.. list-table:: Spares used by the delivered ECO (r17)
    :header-rows: 1
    :widths: 20 80
 
    * - cluster
-     - spares used
+     - spares used (r17)
    * - ``g02_02``
      - ``and2``, ``nand2``, ``oai21``, ``nor2``, ``or2``
    * - ``g02_03``
@@ -570,55 +859,92 @@ enable flop.
    * - ``g06_04``
      - ``and2``
 
+Base, patch and sign-off configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design is the base. ``rtl/`` and ``design.json`` hold its RTL,
+which is the RTL of the signed-off base, and they stay as they are.
+``make finish gds LAYOUT=base`` synthesizes the base from ``rtl/`` and lays
+it out in ``build/flow``, and the rebuilt base must equal
+``base/fingerprint.txt``, the committed fingerprint of the base that was
+signed off.
+
+A change to the RTL is written as a patch in ``eco/``, and make applies it
+to a copy. The delivered wake change of ``rtl/ipr.v`` and
+``rtl/ipr_parse.v`` is the one patch ``eco/wake.patch``, beside its spare
+map ``eco/wake_map.tsv``. ``make eco-rtl`` copies ``rtl/`` to
+``build/eco/rtl``, applies the patches of ``eco/`` there in name order, and
+writes ``build/eco/design.json``, the project's design file with the copy's
+paths. A patch that no longer applies stops make with a message that names
+the file that failed. Everything that concerns the ECO reads that copy: its
+synthesis, ``make eco-equiv``, the wake proof and its fault task, ``make
+branch-idle`` on the ECO, and the rtl, bench, coverage and mutants checks of
+its sign-off.
+
+Two sign-off configurations have the same limits. ``signoff/ipr.toml`` (name
+``ipr``) signs off the ECO layout, which is what is delivered.
+``signoff/ipr_base.toml`` (name ``ipr_base``) signs off the base. ``make
+signoff`` builds the base, its fingerprint (``make base-fingerprint``) and the
+ECO, and runs ``signoff/ipr.toml`` with the own checks, the spare census
+among them. ``make signoff LAYOUT=base`` does the same for the base alone.
+
+The ECO's configuration takes ``build/eco/synth.v`` as the synthesized
+netlist and the ECO's DEF and GDS as the layout. Its ``[frozen]`` table
+starts at the rebuilt base's DEF (``build/flow/final.def``) and keeps
+``base_layers``, ``ports``, ``pins``, ``outline`` and ``clock_tree``, and the
+layers M6 to M9 with the vias V6 to V8. In r17 every frozen item had 0
+changes, with 0 cells added, removed, resized or moved and 22 nets
+rerouted. Its own ``[[rebuilt]]`` entries compare the committed views with
+the hand-off's, and ``base/fingerprint.txt`` with
+``build/flow/base_fingerprint.txt``, so the frozen check compares with the
+base that was signed off and not with a different rebuild.
+
 Running the ECO stage on a new change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1. Change the RTL in ``rtl/``. The base is built from ``base/rtl``, which
-   must stay as it is. The testbench and the proofs must pass on the changed
-   RTL first, because every later step compares the layout with it.
-2. Run ``make eco-synth``. It synthesizes ``rtl/*.v`` into ``build/eco``
-   exactly as the base was synthesized.
+1. Leave ``rtl/`` and ``design.json`` as they are. Write the change as a
+   unified patch of the design files in ``rtl/``, with paths as ``git diff``
+   writes them, and put it in ``eco/``. It is applied without fuzz, so its
+   context lines must match ``rtl/`` exactly.
+2. Run ``make eco-rtl``. Then make the testbench and the proofs pass on the
+   patched copy (``make function`` and ``make wake-proof``), because every
+   later step compares the layout with it.
 3. Write a map file like ``eco/wake_map.tsv`` that says which pins go onto
    which nets. Each line has three or four fields separated by tabs, in the
    order of the table below. Blank lines, lines that begin with ``#`` and a
    line whose first field is ``cell`` are skipped.
-4. Run ``make eco-patch ECO_MAP=<your map>``. It reads the base's routed
-   database (``build/flow/final.odb`` unless you set ``ECO_BASE``), moves the
-   pins, removes the wires of every net it changed, and writes the patched
-   database, netlist and DEF with ``changed_nets.txt`` and
+4. Run ``make eco-synth eco-equiv spare-eco ECO_MAP=<your map>``. The steps
+   below run in this order.
+5. ``eco-synth`` synthesizes ``build/eco/rtl`` into ``build/eco`` exactly as
+   the base was synthesized.
+6. ``eco-patch`` (a step of the two targets that follow) reads the base's
+   routed database (``build/flow/final.odb`` unless you set ``ECO_BASE``),
+   moves the pins, removes the wires of every net it changed, and writes the
+   patched database, netlist and DEF with ``changed_nets.txt`` and
    ``spares_used.tsv`` into ``build/eco``.
-5. Run ``make eco-equiv``. It takes the unused spares off a copy of the
-   patched netlist and proves that copy equal to the changed RTL in the
-   functional mode, with the stages of the ``make eco-synth`` run as hints.
-   This proves the map on the patched netlist before routing. It does not
-   cover the routed netlist, which sign-off's equivalence and RTL checks
-   compare, nor the scan mode, the timing, or whether the RTL change itself
-   is right. In r14 it was seen to fail on a wrong map.
-6. Run ``make spare-eco``. In a scratch session from the patched DEF, every
-   other net is made special with its shapes as special wires (143,468 nets
-   in r14), so that the router can move none of them, clock trunks
-   included. Only the changed nets are routed, from M2 up to a top layer,
-   and their wiring is spliced into the patched DEF. The finish step checks
-   the whole layout for router and antenna violations, times both modes on
-   extracted wires, and writes ``final.def``, ``final.odb`` and ``final.v``
-   only when both counts are 0. The comparison then fails unless every
-   component, pin, special net and row and every unchanged net equals the
-   base, and no new wiring lies above the top layer. It reports what changed
-   on each layer above it.
-7. Run ``make spare-map`` to bring ``doc/spare_map.tsv`` up to date.
-8. Sign off with ``make signoff``, which builds the base, its fingerprint
-   (``make base-fingerprint``) and the ECO, and runs ``signoff/ipr.toml``
-   with the own checks, the spare census among them. That configuration
-   takes ``build/eco/synth.v`` as the synthesized netlist and the ECO's DEF
-   and GDS as the layout. Its ``[frozen]`` table starts at the rebuilt base's
-   DEF (``build/flow/final.def``) and keeps ``base_layers``, ``ports``,
-   ``pins``, ``outline`` and ``clock_tree``, and the layers M6 to M9 with
-   the vias V6 to V8. A ``[[rebuilt]]`` entry compares
-   ``base/fingerprint.txt``, the committed fingerprint of the r13 base,
-   with ``build/flow/base_fingerprint.txt`` from ``make base-fingerprint``,
-   so the frozen check compares with that base and not with a different
-   rebuild. The configuration's comments describe release
-   1.2's route, so restate them from your own comparison report.
+7. ``eco-equiv`` takes the unused spares off a copy of the patched netlist
+   and proves that copy equal to the patched RTL in the functional mode,
+   with the stages of the synthesis run as hints. This proves the map on
+   the patched netlist before routing. It does not cover the routed netlist,
+   which sign-off's equivalence and RTL checks compare, nor the scan mode,
+   the timing, or whether the RTL change itself is right. It was seen to
+   refuse a wrong map in r14.
+8. ``spare-eco`` routes the changed nets. In a scratch database read from the
+   patched DEF, every other net is made special with its shapes as special
+   wires (143,468 nets in r17), so that the router can move none of them,
+   clock trunks included. Only the changed nets are routed, from M2 up to a
+   top layer, and their wiring is spliced into the patched DEF. The finish
+   step checks the whole layout for router and antenna violations, times
+   both modes on extracted wires, sets dont_touch on the unused spare gates,
+   and writes ``final.def``, ``final.odb`` and ``final.v`` only when both
+   counts are 0. The comparison then fails unless every component, pin,
+   special net and row and every unchanged net equals the base, and no new
+   wiring lies above the top layer. It reports what changed on each layer
+   above it.
+9. Run ``make spare-map`` to bring ``doc/spare_map.tsv`` up to date.
+10. Sign off the ECO with ``make signoff`` and the base with ``make signoff
+    LAYOUT=base``. The comments of ``signoff/ipr.toml`` describe the
+    delivered ECO's route, so restate them from your own comparison report.
 
 .. list-table:: Columns of the map file, as the patch reads them
    :header-rows: 1
@@ -657,20 +983,21 @@ Limits
 ~~~~~~
 
 The route tries M4 as its top layer first, then M5, then M6, and keeps the
-first that leaves no router violation and no net without wires. Release 1.2
-routed up to M4 (r14). A route that needs M6 passes ``make spare-eco`` but
-changes a layer that the frozen check holds, so sign-off will fail it.
+first that leaves no router violation and no net without wires. The
+delivered ECO routed up to M4 (r17). A route that needs M6 passes ``make
+spare-eco`` but changes a layer that the frozen check holds, so sign-off will
+fail it.
 
 A net whose pins change is rerouted whole, not only where a pin moved. In
-r14 the 22 changed nets (8 new, 14 existing) went from 102.9 um of wire in
+r17 the 22 changed nets (8 new, 14 existing) went from 102.9 um of wire in
 the base to 494.9 um, on M2 (15.4 um), M3 (188.4 um) and M4 (291.1 um). Their
 delays change, and the ECO stage repairs nothing, so mend a slew or hold miss
 on them in the map with a spare buffer or hold cell. The flow's own timing
-after r14 equals the base's (SS setup +46.2 ps, FF hold +5.1 ps).
+after the ECO equals the base's (SS setup +46.2 ps, FF hold +5.1 ps, r17).
 
 The old wire of such a net is removed on every layer, and the new one stays
 at or below the top layer. M5 can therefore lose shapes of a changed net,
-which the comparison reports without failing. In r14 M5 lost three shapes of
+which the comparison reports without failing. In r17 M5 lost three shapes of
 the FIFO busy net (``net4834``), whose pin on the sequencer branch's OR4
 moved to the new AND2. A changed net with wiring on M6 or above would change
 a frozen layer in the same way.
@@ -680,287 +1007,53 @@ net, which is then rerouted whole like any other changed net, and the scan
 stages still pass over it by name, so it stays out of the scan chains.
 
 
-Supply and bumps
-----------------
-
-The block has one supply, VDD at 0.63 V at SS, and its ground VSS. The grid
-rises from M1 and M2 rails through M5, M6 and M7 straps to a mesh on M8 and
-M9, which carry power only and cover the block. Route no top-level signal
-over the block on M8 or M9.
-
-.. list-table:: Mesh under the bumps (DEF of r07)
-   :header-rows: 1
-   :widths: 10 16 10 32 32
-
-   * - layer
-     - direction
-     - width
-     - VDD centres (r07)
-     - VSS centres (r07)
-   * - M8
-     - horizontal
-     - 1.6 um
-     - y = 4.78 + 5.4 n, 39 stripes to y = 209.98
-     - y = 2.08 + 5.4 n, 39 stripes to y = 207.28
-   * - M9
-     - vertical
-     - 1.6 um
-     - x = 4.78 + 5.4 n, 58 stripes to x = 312.58
-     - x = 2.08 + 5.4 n, 59 stripes to x = 315.28
-
-The block is laid out for a 50 um area array of bumps centred on the die,
-six columns by four rows with VDD and VSS in a checkerboard, 12 bumps of
-each net (r07). The bump centres lie at x = 33.355 + 50 i and
-y = 30.570 + 50 j.
-
-.. list-table:: Bump nets by centre (r07)
-   :header-rows: 1
-   :stub-columns: 1
-
-   * - y \\ x
-     - 33.355
-     - 83.355
-     - 133.355
-     - 183.355
-     - 233.355
-     - 283.355
-   * - 180.570
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 130.570
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-   * - 80.570
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-   * - 30.570
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-     - VDD
-     - VSS
-
-The IR analysis feeds each bump at the M9 points of its net under a 20 um
-landing pad (173 points for VDD and 164 for VSS, r07). You must place the
-block so that the top-level bump array falls on these centres with the same
-nets. If it falls elsewhere, the drop figures below do not hold, and the
-analysis must be run again with the sources moved. Both the bump array and
-the M7 channel pattern fix the block's x position, modulo 50 um and
-12.288 um, and the top-level plan must choose the two grids together.
-
-At full load the block draws 110.6 mA per rail (69.68 mW at 0.63 V, r07),
-about 9.2 mA per bump. At 1.25 times full load that is 138.3 mA, or
-11.5 mA per bump.
-
-
-IR drop budget
---------------
-
-The specification allows a static drop of 3% per rail at 1.25 times
-full-load power, which is 18.9 mV at 0.63 V. The drops of the block, the
-top-level grid, the bumps and the package add. The block is signed off at
-full load to 2.4%, which is 3% at 1.25 times because static drop is linear
-in the load current. The sign-off treats the bump points as ideal sources,
-so its figures are the block's own share only.
-
-.. list-table:: Static drop of the block (sign-off of r07, SS, 100 C)
-   :header-rows: 1
-   :widths: 10 28 28 34
-
-   * - rail
-     - at full load (r07)
-     - at 1.25 times full load (r07)
-     - left of 3% for the top level and package (r07)
-   * - VDD
-     - 0.97% (6.12 mV)
-     - 1.21% (7.65 mV)
-     - 1.79% (11.25 mV)
-   * - VSS
-     - 1.07% (6.75 mV)
-     - 1.34% (8.44 mV)
-     - 1.66% (10.46 mV)
-
-The worst points are supply pins of the transpose macros on the south edge,
-TP0 at (91.821, 11.904) for VDD and TP1 at (123.541, 11.520) for VSS (r07).
-Note that the block's own limit of 2.4% at full load takes the whole 3% by
-itself. The top level therefore has only what the block leaves, 1.66% on
-VSS in r07, and that share shrinks whenever a new layout raises the block's
-drop.
-
-
-Power
------
-
-All figures are at SS (0.63 V, 100 C) with the sign-off parasitics of the
-routed layout and activity from the testbench runs ``idle``, ``load40`` and
-``workload`` at the functional clock rates.
-
-.. list-table:: Power (r07)
-   :header-rows: 1
-   :widths: 30 22 22 26
-
-   * - run and check
-     - standard cells (r07)
-     - SRAMs (r07)
-     - standard cells against full load (r07)
-   * - idle, own check
-     - 1.68 mW
-     - 1.42 mW, Liberty only
-     - 7.3%, at most 15%
-   * - 40% load, own check
-     - 9.25 mW
-     - 15.29 mW, Liberty only
-     - 40.1%, at most 55%
-   * - full load, own check
-     - 23.07 mW
-     - 25.12 mW, Liberty only
-     - 100%
-   * - full load, sign-off power check
-     - 22.33 mW
-     - 47.35 mW, Liberty and fixed figures, 69.68 mW with the cells
-     - 100%
-
-The own checks and the sign-off take their activity from separate runs of
-the same workload, and their standard-cell figures differ by 3%. Use the
-sign-off total of 69.68 mW (r07) for the supply and package, and 87.1 mW at
-1.25 times full load. Of the standard-cell power that the sign-off finds
-at full load, the clock tree takes 3.31 mW, the registers 4.52 mW and the
-logic 14.50 mW (r07). The activity comes from simulation without cell
-delays, and glitch power is left out.
-
-
-Scan and test
--------------
-
-The block has 16 scan chains. Chain n runs from ``scan_in[n]`` to
-``scan_out[n]``, and chains 0 and 1 are on ``clk_prs`` and the others on
-``clk_core``. No chain mixes the two clocks. For shift you set
-``test_mode`` to 1 and ``scan_en`` (active high) to 1, hold both resets at 1,
-and run both clocks at 100 MHz. ``scan_en`` is also the test enable of every
-clock gate and opens them all while it is 1. ``test_mode`` bypasses the reset
-synchronizers. The eight flops of the reset synchronizers are in no chain.
-
-.. list-table:: Chains (r11)
-   :header-rows: 1
-   :widths: 24 16 20 24 16
-
-   * - chains
-     - clock
-     - flops
-     - ``scan_out`` against ``scan_in``
-     - lock-up latches
-   * - 0 and 1
-     - ``clk_prs``
-     - 1,039 each
-     - inverted
-     - none
-   * - 5, 6, 12, 13 and 14
-     - ``clk_core``
-     - 1,385 each
-     - inverted
-     - 2 on chain 12
-   * - 2 to 4, 7 to 11 and 15
-     - ``clk_core``
-     - 1,386 each
-     - not inverted
-     - 1 on chain 3, 2 each on chains 4, 8 and 15
-
-The chains follow the clock trees: the flops of one branch clock gate stay
-together, and inside a branch each flop captures from one clocked no earlier.
-Where a chain passes from one branch to the next, a lock-up latch
-(``DLLx1``, named ``scan_lockup_C_K``) stands on the link. It is open while
-the launching flop's clock is low, so it holds the shifted bit for half a
-period and the next flop may be clocked late. A latch is not a shift stage:
-a chain's shift length is its number of flops. The release 1.1 layout has 9
-such latches.
-
-Each scan flop drives the next from its inverted output, so a value inverts
-at every stage and a chain of odd length returns the complement of what
-entered it. ``make handoff`` writes the scan description
-(``build/handoff/ipr_scan.txt``), which lists each chain's clock and its
-flops in order from ``scan_in[n]`` to ``scan_out[n]``, so you can take each
-flop's polarity from its position, and one ``lockup`` line for each lock-up
-latch, with the positions it joins, its cell, clock and branches. Loading the longest
-chain takes 1,386 shift cycles, 13.86 us at 100 MHz. The scan shift
-simulation through every chain passed on the routed netlist (r11, own
-check). Writing the description also traces every scan flop's and every
-clock gate's enable back through buffers to the port: all 425 clock gates
-and every scan flop take ``scan_en`` without inversion (``make handoff`` of
-r11), and ``make handoff-check-fault`` shows this refusing a netlist with
-one clock gate's enable tied low.
-
-``scan_en`` and ``test_mode`` are constant by case analysis in both
-signed-off modes, and no path from them is timed. You must let ``scan_en``
-settle before the first shift edge and before a capture edge. A capture
-cycle with ``test_mode`` at 1 and ``scan_en`` at 0 is not a signed-off mode,
-so its timing is not checked.
-
-The Liberty views in ``views/`` model the functional mode only. For scan
-shift, time the block flat at the top from ``build/handoff/ipr.v``, the SPEF
-of the corner and ``ipr_shift_CORNER.sdc``, or take its shift slacks as
-given in section Port budgets.
-
-
 Estimates from the SRAM views
 -----------------------------
 
 The SRAM views are typical only. Timing arcs through them carry a 10%
 derate instead of 5%, and their power is what their Liberty gives plus the
 specification's fixed figures of 2.5 mW for each 256 x 128 and 1.2 mW for
-each 128 x 64. Every figure in this table is therefore an estimate.
+each 128 x 64. Every figure in this table is therefore an estimate, and so
+are the SRAM power and the static drop in *Power results*.
 
-.. list-table:: Figures that rest on the SRAM views (sign-off of r07)
+.. list-table:: Timing that rests on the SRAM views (sign-off of r17)
    :header-rows: 1
    :widths: 40 22 38
 
    * - figure
-     - value (r07)
+     - value (r17)
      - path or part
-   * - worst setup slack from SRAM read data, SS
-     - 204.4 ps
-     - HE0 into the reference builder
    * - worst setup slack into an SRAM, SS
-     - 288.8 ps
+     - 226.8 ps
      - write data of VER
    * - worst hold slack into an SRAM, FF
-     - 14.2 ps
-     - write data of AL0, from the above-line copy buffer
-   * - SRAM power at full load
-     - 47.35 mW
-     - 25.05 mW from Liberty and 22.30 mW of fixed figures, 68% of the
-       total
-   * - static drop at full load
-     - 0.97% (VDD), 1.07% (VSS)
-     - carries the SRAM power above
+     - 4.4 ps
+     - write data of TP0, from the column pass of the transform
+   * - worst setup slack from SRAM read data, SS
+     - not in the reports of r17
+     - 759.6 ps over the 960 endpoints whose worst path starts at an SRAM
+       output (HE0 into the above-line copy to AL1)
 
-The hold slack into AL0 at FF is the figure most exposed to a real SRAM
-view.
+The hold slack into TP0 at FF is also the worst hold slack of the block, and
+it is the figure most exposed to a real SRAM view. The timing table keeps
+one path for each endpoint, so a path from SRAM read data to an endpoint
+whose worst path starts elsewhere does not appear in it.
 
 
 Figures not in the reports
 --------------------------
 
-The reports of r07 do not give these, and this note does not estimate them:
+The reports of r17 do not give these, and this note does not estimate them:
 
 - the drop in the bumps, the package and the top-level grid, because the
   sign-off feeds the block at ideal sources (the currents per bump above are
   derived from the total power, not measured)
 - power at idle and at 40% load from the sign-off, which runs the full-load
   workload only, and power at any corner other than SS
-- every path that starts at an input port or an SRAM output, because the
-  timing table keeps one path for each endpoint
+- every path that starts at an input port or an SRAM output and is not the
+  worst path of its endpoint, because the timing table keeps one path for
+  each endpoint
 - timing of ``scan_en`` and ``test_mode`` transitions, and of a capture
   cycle in test mode
+- the shift-mode Liberty views and their check, and the spare census's
+  count of unused gates with dont_touch, which are newer than r17

@@ -1,15 +1,21 @@
 Power results
 =============
 
-These are the power figures of the signed-off layout of release 1.1, run r11
-(commit 03c5db7, built from a clean checkout by ``make signoff``). Each of
-the three runs is a run of the testbench, simulated on the routed netlist to
-give its activity (``make activity-runs``), and its power is computed at the
-SS corner (0.63 V, 100 C) with the layout's extracted parasitics and
-propagated clocks (``make power-runs``). The static drop maps of both rails
-come from the same layout's sign-off run.
+These are the power figures of the delivered layout, the metal-only ECO of
+the clock-branch wake change on the spare-cell base. Every figure comes from
+run r17, which built that layout from a clean clone of commit 2c19762 with
+``make signoff`` and then gave SIGNOFF PASS (31 checks) in the release run on
+the same build.
 
-.. list-table:: Power at SS in mW (r11, own checks)
+The three loads are runs of the same testbench, simulated on the routed
+netlist to give their activity (``make activity-runs``). Their power is
+computed at the SS corner (0.63 V, 100 C) with the layout's extracted
+parasitics and propagated clocks (``make power-runs``). Idle keeps the clocks
+running with the stream empty. Full load is a sustained stream of 32 x 32
+two-sided coding units with dense residuals, on which the testbench measured
+1,925 samples per 1,000 core cycles in r17.
+
+.. list-table:: Power at SS in mW (r17, own checks)
    :header-rows: 1
 
    * - run
@@ -19,77 +25,196 @@ come from the same layout's sign-off run.
      - standard cells
      - SRAM macros
      - total
-   * - idle: clock running, stream empty
+   * - idle
      - 0.13
-     - 1.02
+     - 0.86
      - 0.39
-     - 1.54
+     - 1.38
      - 1.42
-     - 2.95
+     - 2.80
    * - 40% load
-     - 1.77
-     - 5.59
-     - 1.66
-     - 9.02
-     - 15.29
-     - 24.29
-   * - full load: 32 x 32 two-sided units, dense residuals
-     - 4.67
-     - 14.52
-     - 3.41
-     - 22.59
+     - 1.78
+     - 5.39
+     - 1.65
+     - 8.81
+     - 12.12
+     - 20.93
+   * - full load
+     - 4.69
+     - 14.22
+     - 3.51
+     - 22.40
      - 25.12
-     - 47.70
+     - 47.52
 
-Release 1.0 (r07) drew 1.69, 9.26 and 23.07 mW in its standard cells. The
-difference is nearly all in the logic, where release 1.0 carried 13,873 hold
-buffers on flop outputs and release 1.1 carries 110.
+The standard-cell column is the report's total less its macros, which is the
+figure that the targets check compares. The power report's total row comes
+out slightly below the sum of its group rows, so at 40% and full load the
+three group columns add up to 0.01 and 0.02 mW more than the standard-cell
+column.
 
-.. list-table:: Targets of the statement of work (r11)
+.. list-table:: Power targets of the statement of work (r17)
    :header-rows: 1
 
    * - target
      - limit
-     - measured
+     - measured (r17)
    * - idle, standard cells
      - at most 15% of full load
-     - 6.8%
+     - 6.1%
    * - 40% load, standard cells
      - at most 55% of full load
-     - 39.9%
+     - 39.3%
    * - flops behind clock gates
      - at least 90%
-     - 99.8%
+     - 99.8% (21,449 of 21,494, the 112 spare flops left out)
    * - SRAM enabled on an idle cycle
      - never
-     - 0 of 2,936 idle cycles, 11 macros watched
-
-Idle power is mostly leakage, because every unit's branch clock gate is
-closed once the configuration beat has passed, and the SRAM clocks stop with
-their branches. The clock tree then draws 0.39 mW, which is the trunk, the
-branch gates and the few registers that stay on the free clock (FIFO, packet
-decoder, reset synchronizers and branch enable flops).
+     - 0 of 2,936 idle cycles, all 11 macros watched
 
 The SRAM figures are estimates. The macros have typical-only views, and the
-own checks take their power from those views alone. Sign-off's power check
-adds the specification's fixed figures for the IR analysis (2.5 mW for each
-256 x 128 and 1.2 mW for each 128 x 64), and gives 69.22 mW in all for the
-full-load workload (r11; 69.68 mW in r07), with 47.35 mW in the macros. Activity comes from
-simulation without cell delays, so glitch power is left out.
+own checks take their power from those views alone. The activity comes from
+simulation without cell delays, so glitch power is left out. No run has
+measured power at the TT or FF corner.
+
+
+Clock tree
+----------
+
+The clock tree column covers the trunk, the branch and leaf clock gates and
+the buffers below them. At idle every branch gate stays closed, and in the
+idle run of ``make branch-idle`` no branch passed any of the 2,936 edges of
+``clk_core`` (r17). The 0.39 mW that remain are the trunk, the branch gates,
+the registers on the free clock (FIFO, packet decoder, reset synchronizers
+and branch enable flops) and the leakage of the tree.
+
+At 40% load a branch passes an edge whenever its wake term asks for it. An
+edge is idle when the branch passes it but no register below the branch
+changes and no SRAM below it is enabled.
+
+.. list-table:: Branch clock edges at 40% load, 13,979 edges of clk_core (r17, make branch-idle)
+   :header-rows: 1
+
+   * - branch
+     - edges passed
+     - idle edges among them
+     - clock power of the passed edges in the cells, uW
+   * - ``u_branch_seq``
+     - 5,247
+     - 5,133
+     - 35.8
+   * - ``u_branch_itx``
+     - 8,175
+     - 94
+     - 1,118.1
+   * - ``u_branch_nbr``
+     - 5,253
+     - 3,375
+     - 101.8
+   * - ``u_branch_refb``
+     - 5,214
+     - 505
+     - 221.4
+   * - ``u_branch_refa``
+     - 5,208
+     - 583
+     - 306.1
+   * - ``u_branch_recon``
+     - 5,214
+     - 559
+     - 49.6
+   * - ``u_branch_out``
+     - 5,087
+     - 480
+     - 45.5
+   * - ``g_lane[0].u_branch``
+     - 5,208
+     - 511
+     - 130.4
+   * - ``g_lane[1].u_branch``
+     - 5,208
+     - 511
+     - 124.1
+
+The idle edges of all branches cost 126.7 uW in the cells and an estimated
+3.69 mW in the SRAM clocks, 3.64 mW of it below the neighbor-store branch
+(r17). The SRAM part rests on the abstract views.
+
+
+Sign-off's power check
+----------------------
+
+Sign-off computes the full-load power again from its own run of the same
+workload, with activity on all 565,682 pins, and adds the specification's
+fixed SRAM figures for the IR analysis (2.5 mW for each 256 x 128 and 1.2 mW
+for each 128 x 64, 22.30 mW in all). Use its total for the supply.
+
+.. list-table:: Full-load power of the sign-off power check at SS in mW (r17)
+   :header-rows: 1
+
+   * - clock tree
+     - registers
+     - logic
+     - standard cells
+     - SRAM macros
+     - total
+   * - 3.41
+     - 4.55
+     - 13.73
+     - 21.68
+     - 46.81
+     - 68.49
+
+The SRAM figure is an estimate. It holds 24.51 mW from the macros' Liberty
+views and the 22.30 mW of fixed figures, 68% of the total. The own checks
+and sign-off take their activity from separate runs of the workload, and
+their standard-cell figures differ by 3% (22.40 and 21.68 mW). Sign-off runs
+the full-load workload only, so it gives no idle or 40% figure.
+
 
 Static IR drop
 --------------
 
-Sign-off's static analysis at the full-load workload's power, with the
-supplies ideal at the 50 um bump array, gives 0.97% (6.10 mV) on VDD and
-1.07% (6.74 mV) on VSS (r11), against the block's limit of 2.4%, which is 3% at
-1.25 times full load. Both worst points lie at the transpose macros on the
-south edge.
+Sign-off solves the static drop of each rail at the full-load power of its
+power check, at SS and 100 C, with the supplies ideal at the M9 points under
+the bump pads (173 points for VDD and 164 for VSS). Static drop is linear in
+the load current, so the limit of 3% at 1.25 times full-load power is
+checked as 2.4% at full load. The column at 1.25 times is r17's figure
+scaled by 1.25 and was not solved on its own.
 
-.. image:: ir_vdd.png
-   :alt: static drop of VDD at full load, r11
+.. list-table:: Static drop per rail (r17, sign-off)
+   :header-rows: 1
 
-.. image:: ir_vss.png
-   :alt: static drop of VSS at full load, r11
+   * - rail
+     - at full load
+     - at 1.25 times full load
+     - limit at 1.25 times full load
+     - worst point
+   * - VDD
+     - 0.97% (6.09 mV)
+     - 1.21% (7.62 mV)
+     - 3% (18.9 mV)
+     - TP0 supply pin at (91.821, 11.904)
+   * - VSS
+     - 1.07% (6.72 mV)
+     - 1.33% (8.41 mV)
+     - 3% (18.9 mV)
+     - TP1 supply pin at (123.541, 11.520)
 
-``make ir-maps`` draws the maps from the sign-off run's solver results.
+Both worst points lie at the transpose macros on the south edge. The mean
+drop over all supply pins is 0.93 mV on VDD and 0.95 mV on VSS (r17). The
+drop rests on the SRAM power above and is therefore an estimate too.
+
+.. figure:: ir_vdd.png
+   :alt: static drop of VDD at full load, r17
+
+   Static drop of VDD at full load, from the sign-off run of r17.
+
+.. figure:: ir_vss.png
+   :alt: static drop of VSS at full load, r17
+
+   Static drop of VSS at full load, from the sign-off run of r17.
+
+``make ir-maps`` draws both maps from the solver results of the last whole
+sign-off run. Each bin of 1.32 um shows the worst drop of the supply pins in
+it, and bins without supply pins are grey.
