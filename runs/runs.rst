@@ -190,6 +190,16 @@ area the standard-cell area in um2.
      - 0
      - 20,213
      - `r17-release-1.2-rebuild`_
+   * - r18 ECO as a patch on the frozen RTL, working build
+     - e0452c4
+     - base and ECO rebuilt from rtl/ and eco/wake.patch, ECO DEF unchanged
+     - n/a (layout of r17)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (eco finish)
+     - 20,213
+     - `r18-eco-patch-form`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -222,3 +232,4 @@ before that it held r07's, which the release run r08 matched in all 18.
 .. _r15-base-signoff: r15-base-signoff.rst
 .. _r16-release-1.2: r16-release-1.2.rst
 .. _r17-release-1.2-rebuild: r17-release-1.2-rebuild.rst
+.. _r18-eco-patch-form: r18-eco-patch-form.rst
