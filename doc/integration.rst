@@ -6,12 +6,12 @@ asynchronous clocks and 16 scan chains. It takes the parser stream on its
 west edge and drives the deblocking filter from its east edge. The delivered
 layout is a metal-only ECO on a base with spare cells. The base lays out the
 frozen RTL, and the ECO joins spare cells by metal to make the clock-branch
-wake change. Run r17 built that layout from a clean checkout and signed it
+wake change. Run r19 built that layout from a clean checkout and signed it
 off, and its release run on the same build gave SIGNOFF PASS. What each
 release changed is recorded in *Release notes*.
 
-Every figure below names the run that measured it. Most come from r17, from
-its sign-off run, its own checks or its ``make handoff``. A figure that r17
+Every figure below names the run that measured it. Most come from r19, from
+its sign-off run, its own checks or its ``make handoff``. A figure that r19
 did not measure names the older run that did and says that it was not
 measured again. Coordinates are in micrometres, in the block's own frame
 with the origin at the south-west corner of the die, and assume orientation
@@ -23,7 +23,7 @@ in *Intra prediction and reconstruction unit*. The power of each load and
 the static drop of each rail are given in *Power results*.
 
 The GDS (``build/handoff/ipr.gds``, written by ``make handoff``) fills every
-row with filler and decap cells besides the taps (210,193 and 8,674 in r17),
+row with filler and decap cells besides the taps (210,193 and 8,674 in r19),
 and has no metal fill, since the kit's rule deck has no density rules. Its 11
 SRAMs are empty cells of the same names and outlines, because the kit's
 memories have no layout. You must merge the real memories' layouts at the top
@@ -34,21 +34,21 @@ Outline and pins
 ----------------
 
 The die is 316.71 x 211.14 um (66,870 um2) and the core is inset by 1.08 um
-on every side, from (1.08, 1.08) to (315.63, 210.06) (r17, final DEF). The
-block has 234 signal pins, 198 on M4 and 36 on M5 (r17, final DEF and LEF).
+on every side, from (1.08, 1.08) to (315.63, 210.06) (r19, final DEF). The
+block has 234 signal pins, 198 on M4 and 36 on M5 (r19, final DEF and LEF).
 Every signal pin is a rectangle 0.024 um wide that reaches 0.084 um into the
 die from its edge. The north edge has no pins. The transpose macros stand
 against the south edge from x = 83.46 to 131.90, and no pin lies in front of
 them.
 
-.. list-table:: Pin groups (final DEF of r17)
+.. list-table:: Pin groups (final DEF of r19)
    :header-rows: 1
    :widths: 30 10 10 50
 
    * - pins
      - side
      - layer
-     - pin centres (r17)
+     - pin centres (r19)
    * - ``rst_prs_n``, ``prs_valid``, ``prs_ready``, ``clk_prs``
      - west
      - M4
@@ -88,7 +88,7 @@ them.
      - x = 215.148 to 217.068
 
 West pins are centred at x = 0.042, east pins at x = 316.668 and south pins
-at y = 0.042 (r17). Only ``clk_core`` is fixed by the floorplan. The pin
+at y = 0.042 (r19). Only ``clk_core`` is fixed by the floorplan. The pin
 placer spreads the other pins along their edge, so a new base layout can move
 them within their side.
 
@@ -102,17 +102,17 @@ the root. Below the root, ``clk_core`` reaches each major unit through a
 branch clock gate. The table gives the arrival from each clock port at the
 block's clock pins, taken from the sign-off timing tables.
 
-.. list-table:: Clock arrival and skew (sign-off of r17)
+.. list-table:: Clock arrival and skew (sign-off of r19)
    :header-rows: 1
    :widths: 12 8 12 14 18 10 26
 
    * - clock
      - corner
      - clock pins
-     - mean arrival (r17)
-     - earliest to latest (r17)
-     - skew (r17)
-     - port registers, worst distance from the mean (r17)
+     - mean arrival (r19)
+     - earliest to latest (r19)
+     - skew (r19)
+     - port registers, worst distance from the mean (r19)
    * - ``clk_core``
      - SS
      - 19,412
@@ -145,13 +145,13 @@ block's clock pins, taken from the sign-off timing tables.
 The clock pins of ``clk_core`` include the 9 lock-up latches of the scan
 chains. The 682 registers of the neighbor stores arrive last, 458 to 480 ps
 at SS, and every other register of ``clk_core`` lies between 326 and 381 ps
-(r17). No port register is among the late group in the functional mode.
+(r19). No port register is among the late group in the functional mode.
 
-The shift mode runs the same trees at 10.0 ns with the same arrivals (r17).
+The shift mode runs the same trees at 10.0 ns with the same arrivals (r19).
 Its port registers include those of the scan ports, and their worst distance
-from the mean is 114.2 ps at SS on ``clk_core`` (r17), against 500 ps. That
+from the mean is 114.2 ps at SS on ``clk_core`` (r19), against 500 ps. That
 register (``u_nbr.fill_top_source[0]``) is one of the late group of the
-neighbor stores. The worst clock-pin slew is 33.4 ps at TT (r17), against a
+neighbor stores. The worst clock-pin slew is 33.4 ps at TT (r19), against a
 limit of 60 ps.
 
 The input and output delays of the specification count from the mean
@@ -161,13 +161,13 @@ parser's on ``clk_prs``, the deblocking filter's on ``clk_core``) so that
 their clock arrives together with the block's registers, which is the
 arrival at the block's clock port plus the mean arrival above, at SS and at
 FF alike. Note that the mean arrival of ``clk_core`` falls from 365.4 ps at
-SS to 217.6 ps at FF (r17). A top-level tree of a different make-up will not
+SS to 217.6 ps at FF (r19). A top-level tree of a different make-up will not
 follow it at both corners without care.
 
 A top-level register clocked late gains setup on a path that enters it from
 the block and loses the same on a path that leaves it toward the block. An
 early one does the reverse. Hold is the tighter side, because every minimum
-outside delay is 0. At FF the ``prs_data`` inputs keep 5.5 ps of hold (r17),
+outside delay is 0. At FF the ``prs_data`` inputs keep 5.5 ps of hold (r19),
 so a parser register must not be clocked earlier than the block's mean by
 more than that plus its own clock-to-output and wire delay. The two clocks
 need no balancing against each other in either mode, because every path
@@ -181,7 +181,7 @@ Resets
 at the ports, and each release is synchronized inside the block into both
 clocks. You need no synchronizer at the top level. The path from each reset
 port to its synchronizers is bounded to 1.250 ns, and the recovery check on
-them passes with 1,016.3 ps at SS (r17).
+them passes with 1,016.3 ps at SS (r19).
 
 You must hold either reset asserted for at least 16 cycles of ``clk_prs``
 (30.0 ns) with both clocks running. The derivation of that length is in
@@ -223,7 +223,7 @@ left inside is the period less the maximum outside delay and the setup
 uncertainty, and what the block uses of it is that budget less the worst
 setup slack.
 
-.. list-table:: Functional mode, setup at SS and hold at FF (sign-off of r17)
+.. list-table:: Functional mode, setup at SS and hold at FF (sign-off of r19)
    :header-rows: 1
    :widths: 17 10 11 11 14 14 13 10
 
@@ -231,9 +231,9 @@ setup slack.
      - clock
      - outside, max
      - left inside
-     - worst setup slack (r17)
-     - used inside (r17)
-     - worst hold slack, FF (r17)
+     - worst setup slack (r19)
+     - used inside (r19)
+     - worst hold slack, FF (r19)
      - direction
    * - ``prs_valid``
      - ``clk_prs``
@@ -317,16 +317,16 @@ setup slack.
      - out
 
 Of the functional ports, ``dbk_data[43]`` from the head register of the
-output stage keeps the least setup slack (r17). Of the inputs, the tightest
+output stage keeps the least setup slack (r19). Of the inputs, the tightest
 is ``dbk_ready`` into the enable of the head's clock gate in the output
 stage.
 
 In the shift mode every port has 5,000 ps outside. The worst setup slack on
-a data or scan port is 4,285.0 ps at SS, on ``dbk_data[43]`` (r17). The
+a data or scan port is 4,285.0 ps at SS, on ``dbk_data[43]`` (r19). The
 resets, which act synchronously at the flops in this mode, keep less,
-3,622.7 ps at SS on ``rst_prs_n`` (r17). Hold in the shift mode equals the
-functional figures above (r17). The removal checks of the reset
-synchronizers keep 14.6 ps at FF, on ``rst_prs_n`` (r17). The shift
+3,622.7 ps at SS on ``rst_prs_n`` (r19). Hold in the shift mode equals the
+functional figures above (r19). The removal checks of the reset
+synchronizers keep 14.6 ps at FF, on ``rst_prs_n`` (r19). The shift
 constraints hold each reset port only against the clock of the register
 that it reaches. Both ports carry input delays against both clocks, and the
 hold window given against the other clock describes a launch that never
@@ -335,7 +335,7 @@ reaches that register. Setup from either reference stays timed.
 The sign-off timing table keeps only the worst path of each endpoint. An
 output figure is therefore exact, and an input figure is the worst over the
 endpoints whose worst path starts at that port (2,056 endpoints for
-``prs_data``, 19 for ``prs_valid`` and 9 for ``dbk_ready`` at SS, r17).
+``prs_data``, 19 for ``prs_valid`` and 9 for ``dbk_ready`` at SS, r19).
 
 
 Timing views
@@ -356,14 +356,13 @@ copies, among them a functional view put in place of a shift view.
 
 The functional views were written from a copy of the constraints without
 the driving cell, so that it does not enter every arc. Each has 234 pins,
-150 setup, 146 hold and 164 clock-to-output arcs (r17). Against flat timing,
+150 setup, 146 hold and 164 clock-to-output arcs (r19). Against flat timing,
 their input slacks agree within 0.01 ps, and their output slacks are 1.7 to
-12.0 ps lower (r17), so the views are slightly pessimistic at the outputs.
+12.0 ps lower (r19), so the views are slightly pessimistic at the outputs.
 The clock insertion that they carry reaches 471.0 ps at SS and 269.0 ps at
-FF for ``clk_core``, and 145.4 ps and 89.2 ps for ``clk_prs`` (r17). Run r17
-wrote these views as ``ipr_SS.lib``, ``ipr_TT.lib`` and ``ipr_FF.lib`` and
-checked those three. The shift views are newer than r17, and no whole run
-has yet written or checked them.
+FF for ``clk_core``, and 145.4 ps and 89.2 ps for ``clk_prs`` (r19). Run r19
+wrote all six views, which equal the committed ones, and ``make
+handoff-check`` passed on every one of them.
 
 
 Stand-alone constraints
@@ -399,14 +398,14 @@ sign-off reads, in this way:
   reference pin. To time the block with ideal clocks instead, add the mean
   arrival to each input delay and take it from each output delay.
 
-.. list-table:: Reference registers and mean arrivals (make handoff of r17)
+.. list-table:: Reference registers and mean arrivals (make handoff of r19)
    :header-rows: 1
    :widths: 10 12 13 65
 
    * - corner
      - clock
-     - mean arrival (r17)
-     - reference pin (r17)
+     - mean arrival (r19)
+     - reference pin (r19)
    * - SS
      - ``clk_core``
      - 365.4 ps
@@ -435,7 +434,7 @@ sign-off reads, in this way:
 The same register serves both modes at a corner. ``make handoff-check``
 times every port but the clocks at SS, TT and FF in both modes, once under
 each stand-alone file and once under ``constraints/``, and requires the
-setup and hold slacks to agree within 0.05 ps. In r17 they agreed exactly
+setup and hold slacks to agree within 0.05 ps. In r19 they agreed exactly
 (458 port slacks in the functional mode and 460 in shift, at each corner).
 
 The integrator's timer must accept two things. The clock-domain exceptions
@@ -454,12 +453,12 @@ pitch) on a 12.288 um pitch. The floorplan starts the pattern at the west
 edge of the die, and channel k (k = 0 to 25) runs from x = 12.288 k to
 12.288 k + 4.096.
 
-.. list-table:: M7 channels (final DEF and LEF of r17)
+.. list-table:: M7 channels (final DEF and LEF of r19)
    :header-rows: 1
    :widths: 30 70
 
    * - channel
-     - x range (r17)
+     - x range (r19)
    * - first (k = 0)
      - 0 to 4.096
    * - second (k = 1)
@@ -473,7 +472,7 @@ the east edge. The block's M7 tracks lie at x = 0.016 + 0.064 n, so place
 the block on the 0.064 um grid in x to keep the channel tracks on the top
 level's. The block's signal wiring and its M7 power straps stay out of every
 channel. None of the 43,143 M7 shapes of the routed nets lies in a channel
-(r17, ``make handoff-check``). The LEF abstract leaves the channels open on
+(r19, ``make handoff-check``). The LEF abstract leaves the channels open on
 M7 for the top-level router and blocks the rest of M7 over the block, which
 carries the block's own wiring. Its pins carry no antenna area, because the
 kit's technology LEF defines no antenna rules and sign-off has no antenna
@@ -488,15 +487,15 @@ rises from M1 and M2 rails through M5, M6 and M7 straps to a mesh on M8 and
 M9, which carry power only and cover the block. Route no top-level signal
 over the block on M8 or M9.
 
-.. list-table:: Mesh under the bumps (final DEF of r17)
+.. list-table:: Mesh under the bumps (final DEF of r19)
    :header-rows: 1
    :widths: 10 16 10 32 32
 
    * - layer
      - direction
      - width
-     - VDD centres (r17)
-     - VSS centres (r17)
+     - VDD centres (r19)
+     - VSS centres (r19)
    * - M8
      - horizontal
      - 1.6 um
@@ -554,14 +553,14 @@ each net. The bump centres lie at x = 33.355 + 50 i and y = 30.570 + 50 j.
 
 The IR analysis feeds each bump at the M9 points of its net under a 20 um
 landing pad, 173 points for VDD and 164 for VSS, and the LEF's supply pins
-cover every one of them (r17). You must place the block so that the
+cover every one of them (r19). You must place the block so that the
 top-level bump array falls on these centres with the same nets. If it falls
 elsewhere, the drop figures do not hold, and the analysis must be run again
 with the sources moved. Both the bump array and the M7 channel pattern fix
 the block's x position, modulo 50 um and 12.288 um, and the top-level plan
 must choose the two grids together.
 
-Use sign-off's full-load power of 68.49 mW (r17) for the supply and the
+Use sign-off's full-load power of 68.49 mW (r19) for the supply and the
 package. At 0.63 V that is 108.7 mA per rail, about 9.1 mA per bump, and at
 1.25 times full load 85.6 mW, 135.9 mA per rail and 11.3 mA per bump. These
 currents are derived from the total power and were not measured at the bumps.
@@ -580,7 +579,7 @@ Static IR drop, gives them for both rails.
 
 Scaled to 1.25 times full load, the block's drop leaves 1.79% (11.28 mV) on
 VDD and 1.67% (10.49 mV) on VSS for the top-level grid, the bumps and the
-package (r17). Note that the block's own limit of 2.4% at full load takes the
+package (r19). Note that the block's own limit of 2.4% at full load takes the
 whole 3% by itself. The top level therefore has only what the block leaves,
 and that share shrinks whenever a new layout raises the block's drop.
 
@@ -597,15 +596,15 @@ clock gate and opens them all while it is 1. ``test_mode`` bypasses the reset
 synchronizers. The eight flops of the reset synchronizers and the 112 spare
 flops are in no chain.
 
-.. list-table:: Chains (r17, scan description)
+.. list-table:: Chains (r19, scan description)
    :header-rows: 1
    :widths: 24 16 20 24 16
 
    * - chains
      - clock
-     - flops (r17)
-     - ``scan_out`` against ``scan_in`` (r17)
-     - lock-up latches (r17)
+     - flops (r19)
+     - ``scan_out`` against ``scan_in`` (r19)
+     - lock-up latches (r19)
    * - 0 and 1
      - ``clk_prs``
      - 1,039 each
@@ -629,7 +628,7 @@ Where a chain passes from one branch to the next, a lock-up latch
 the launching flop's clock is low, so it holds the shifted bit for half a
 period and the next flop may be clocked late. A latch is not a shift stage,
 so a chain's shift length is its number of flops. The delivered layout has
-9 such latches and 21,477 scan flops (r17).
+9 such latches and 21,477 scan flops (r19).
 
 Each scan flop drives the next from its inverted output, so a value inverts
 at every stage and a chain of odd length returns the complement of what
@@ -641,21 +640,21 @@ lock-up latch, with the positions it joins, its cell, clock and branch gate.
 Loading the longest chain takes 1,386 shift cycles, 13.86 us at 100 MHz.
 
 The scan shift simulation through every chain passed on the routed netlist
-(r17, own check), with 288,987 ``scan_out`` bits and 300,678 flop states
+(r19, own check), with 288,987 ``scan_out`` bits and 300,678 flop states
 compared. It runs without cell delays, so shift timing rests on sign-off's
 shift mode. Writing the description also traces every scan flop's and every
 clock gate's enable back through buffers to the port. All 425 clock gates
 and every scan flop take ``scan_en`` without inversion (``make handoff`` of
-r17), and ``make handoff-check-fault`` shows this refusing a netlist with one
+r19), and ``make handoff-check-fault`` shows this refusing a netlist with one
 clock gate's enable tied low.
 
-.. list-table:: Shift timing at 100 MHz (sign-off of r17)
+.. list-table:: Shift timing at 100 MHz (sign-off of r19)
    :header-rows: 1
    :widths: 40 30 30
 
    * - paths
-     - worst setup slack, SS (r17)
-     - worst hold slack, FF (r17)
+     - worst setup slack, SS (r19)
+     - worst hold slack, FF (r19)
    * - scan links into the scan input of a flop
      - 4,385.2 ps
      - 5.1 ps
@@ -688,7 +687,7 @@ only at the resets and in the minimum period. Because ``test_mode`` bypasses
 the reset synchronizers, ``rst_core_n`` and ``rst_prs_n`` have setup and
 hold arcs in the shift views.
 
-.. list-table:: Scan arcs of the shift views at the smallest slew and load, in ps (make handoff on the delivered layout)
+.. list-table:: Scan arcs of the shift views at the smallest slew and load, in ps (r19, make handoff)
    :header-rows: 1
 
    * - corner
@@ -715,8 +714,7 @@ that a chain's last flop shares with the reference register. The views leave
 out the port budgets, the driving cell and every exception with a
 ``-through`` or ``-to`` point. The resets' hold against the other clock,
 which the shift constraints declare false, therefore stays in the model and
-is pessimistic (152.5 ps from ``rst_core_n`` into ``clk_prs`` at SS, against
-296.4 ps in flat timing). A capture cycle has no view.
+is pessimistic. A capture cycle has no view.
 
 ``scan_en`` and ``test_mode`` are constant by case analysis in both
 signed-off modes, and no path from them is timed. You must let ``scan_en``
@@ -795,22 +793,23 @@ The ECO's finish stage sets dont_touch again on every spare gate that the
 ECO left unused, in its final database, and leaves the spare flops and clock
 gates without it. The spare census (``make spare-check``, part of ``make
 signoff``) reports how many unused spare gates have dont_touch and how many
-lack it, and fails if one lacks it. ``make check-faults`` shows it refusing
-a database with one unused gate without dont_touch. This count and its bad
-input are newer than r17, and no whole run has made them yet.
+lack it, and fails if one lacks it. In r19 it counted 1,336 unused spare
+gates with dont_touch and none without, and the 224 spare flops and clock
+gates without it. ``make check-faults`` shows it refusing a database with
+one unused gate without dont_touch (r19).
 
 The clusters stand on a grid of 13 columns by 9 lines over the core at a
 pitch of 24.20 by 23.22 um, each on the free row span nearest to its grid
 point. The 9 points under the macros have no row near them and get none,
-which leaves 108 grid clusters (r17, spare census). Four control clusters
+which leaves 108 grid clusters (r19, spare census). Four control clusters
 stand beside the logic on the free clock. Three stand at the mean place of
 their logic after global placement, ``parse`` at (59.3, 93.8) beside the
 packet decoder, ``fifo_read`` at (19.1, 161.1) beside the FIFO read side and
 ``seq`` at (100.8, 106.5) beside the sequencer. The fourth, ``branch`` at
-(173.8, 84.6), stands beside the branch enable flops (r17). The 112 clusters hold 1,568 cells
+(173.8, 84.6), stands beside the branch enable flops (r19). The 112 clusters hold 1,568 cells
 (1,456 spares and 112 tie-low cells). In the delivered layout no register is
 more than 26.0 um (Manhattan) from an unused spare of each type, except
-``and2``, of which the ECO used four, at up to 35.2 um (r17, spare census).
+``and2``, of which the ECO used four, at up to 35.2 um (r19, spare census).
 
 The map of every cluster is ``doc/spare_map.tsv``. It is generated by
 ``scripts/spare_map.py`` (``make spare-map``) from the base's spare table
@@ -839,17 +838,17 @@ that is not in the spare table, or a table without spares.
      - the cluster's spares that an ECO has used, separated by commas, or
        empty
 
-The delivered ECO uses eight gates (r17). The first three clusters below
+The delivered ECO uses eight gates (r19). The first three clusters below
 decode the end of a packet from the packet decoder's remaining-beat count,
 and ``g06_04`` stands beside the gate that feeds the sequencer branch's
 enable flop.
 
-.. list-table:: Spares used by the delivered ECO (r17)
+.. list-table:: Spares used by the delivered ECO (r19)
    :header-rows: 1
    :widths: 20 80
 
    * - cluster
-     - spares used (r17)
+     - spares used (r19)
    * - ``g02_02``
      - ``and2``, ``nand2``, ``oai21``, ``nor2``, ``or2``
    * - ``g02_03``
@@ -892,7 +891,7 @@ The ECO's configuration takes ``build/eco/synth.v`` as the synthesized
 netlist and the ECO's DEF and GDS as the layout. Its ``[frozen]`` table
 starts at the rebuilt base's DEF (``build/flow/final.def``) and keeps
 ``base_layers``, ``ports``, ``pins``, ``outline`` and ``clock_tree``, and the
-layers M6 to M9 with the vias V6 to V8. In r17 every frozen item had 0
+layers M6 to M9 with the vias V6 to V8. In r19 every frozen item had 0
 changes, with 0 cells added, removed, resized or moved and 22 nets
 rerouted. Its own ``[[rebuilt]]`` entries compare the committed views with
 the hand-off's, and ``base/fingerprint.txt`` with
@@ -931,7 +930,7 @@ Running the ECO stage on a new change
    refuse a wrong map in r14.
 8. ``spare-eco`` routes the changed nets. In a scratch database read from the
    patched DEF, every other net is made special with its shapes as special
-   wires (143,468 nets in r17), so that the router can move none of them,
+   wires (143,468 nets in r19), so that the router can move none of them,
    clock trunks included. Only the changed nets are routed, from M2 up to a
    top layer, and their wiring is spliced into the patched DEF. The finish
    step checks the whole layout for router and antenna violations, times
@@ -984,20 +983,20 @@ Limits
 
 The route tries M4 as its top layer first, then M5, then M6, and keeps the
 first that leaves no router violation and no net without wires. The
-delivered ECO routed up to M4 (r17). A route that needs M6 passes ``make
+delivered ECO routed up to M4 (r19). A route that needs M6 passes ``make
 spare-eco`` but changes a layer that the frozen check holds, so sign-off will
 fail it.
 
 A net whose pins change is rerouted whole, not only where a pin moved. In
-r17 the 22 changed nets (8 new, 14 existing) went from 102.9 um of wire in
+r19 the 22 changed nets (8 new, 14 existing) went from 102.9 um of wire in
 the base to 494.9 um, on M2 (15.4 um), M3 (188.4 um) and M4 (291.1 um). Their
 delays change, and the ECO stage repairs nothing, so mend a slew or hold miss
 on them in the map with a spare buffer or hold cell. The flow's own timing
-after the ECO equals the base's (SS setup +46.2 ps, FF hold +5.1 ps, r17).
+after the ECO equals the base's (SS setup +46.2 ps, FF hold +5.1 ps, r19).
 
 The old wire of such a net is removed on every layer, and the new one stays
 at or below the top layer. M5 can therefore lose shapes of a changed net,
-which the comparison reports without failing. In r17 M5 lost three shapes of
+which the comparison reports without failing. In r19 M5 lost three shapes of
 the FIFO busy net (``net4834``), whose pin on the sequencer branch's OR4
 moved to the new AND2. A changed net with wiring on M6 or above would change
 a frozen layer in the same way.
@@ -1016,12 +1015,12 @@ specification's fixed figures of 2.5 mW for each 256 x 128 and 1.2 mW for
 each 128 x 64. Every figure in this table is therefore an estimate, and so
 are the SRAM power and the static drop in *Power results*.
 
-.. list-table:: Timing that rests on the SRAM views (sign-off of r17)
+.. list-table:: Timing that rests on the SRAM views (sign-off of r19)
    :header-rows: 1
    :widths: 40 22 38
 
    * - figure
-     - value (r17)
+     - value (r19)
      - path or part
    * - worst setup slack into an SRAM, SS
      - 226.8 ps
@@ -1030,7 +1029,7 @@ are the SRAM power and the static drop in *Power results*.
      - 4.4 ps
      - write data of TP0, from the column pass of the transform
    * - worst setup slack from SRAM read data, SS
-     - not in the reports of r17
+     - not in the reports of r19
      - 759.6 ps over the 960 endpoints whose worst path starts at an SRAM
        output (HE0 into the above-line copy to AL1)
 
@@ -1043,7 +1042,7 @@ whose worst path starts elsewhere does not appear in it.
 Figures not in the reports
 --------------------------
 
-The reports of r17 do not give these, and this note does not estimate them:
+The reports of r19 do not give these, and this note does not estimate them:
 
 - the drop in the bumps, the package and the top-level grid, because the
   sign-off feeds the block at ideal sources (the currents per bump above are
@@ -1055,5 +1054,3 @@ The reports of r17 do not give these, and this note does not estimate them:
   each endpoint
 - timing of ``scan_en`` and ``test_mode`` transitions, and of a capture
   cycle in test mode
-- the shift-mode Liberty views and their check, and the spare census's
-  count of unused gates with dont_touch, which are newer than r17

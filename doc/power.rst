@@ -3,7 +3,7 @@ Power results
 
 These are the power figures of the delivered layout, the metal-only ECO of
 the clock-branch wake change on the spare-cell base. Every figure comes from
-run r17, which built that layout from a clean clone of commit 2c19762 with
+run r19, which built that layout from a clean clone of commit e0452c4 with
 ``make signoff`` and then gave SIGNOFF PASS (31 checks) in the release run on
 the same build.
 
@@ -13,9 +13,9 @@ computed at the SS corner (0.63 V, 100 C) with the layout's extracted
 parasitics and propagated clocks (``make power-runs``). Idle keeps the clocks
 running with the stream empty. Full load is a sustained stream of 32 x 32
 two-sided coding units with dense residuals, on which the testbench measured
-1,925 samples per 1,000 core cycles in r17.
+1,925 samples per 1,000 core cycles in r19.
 
-.. list-table:: Power at SS in mW (r17, own checks)
+.. list-table:: Power at SS in mW (r19, own checks)
    :header-rows: 1
 
    * - run
@@ -53,12 +53,12 @@ out slightly below the sum of its group rows, so at 40% and full load the
 three group columns add up to 0.01 and 0.02 mW more than the standard-cell
 column.
 
-.. list-table:: Power targets of the statement of work (r17)
+.. list-table:: Power targets of the statement of work (r19)
    :header-rows: 1
 
    * - target
      - limit
-     - measured (r17)
+     - measured (r19)
    * - idle, standard cells
      - at most 15% of full load
      - 6.1%
@@ -84,7 +84,7 @@ Clock tree
 The clock tree column covers the trunk, the branch and leaf clock gates and
 the buffers below them. At idle every branch gate stays closed, and in the
 idle run of ``make branch-idle`` no branch passed any of the 2,936 edges of
-``clk_core`` (r17). The 0.39 mW that remain are the trunk, the branch gates,
+``clk_core`` (r19). The 0.39 mW that remain are the trunk, the branch gates,
 the registers on the free clock (FIFO, packet decoder, reset synchronizers
 and branch enable flops) and the leakage of the tree.
 
@@ -92,7 +92,7 @@ At 40% load a branch passes an edge whenever its wake term asks for it. An
 edge is idle when the branch passes it but no register below the branch
 changes and no SRAM below it is enabled.
 
-.. list-table:: Branch clock edges at 40% load, 13,979 edges of clk_core (r17, make branch-idle)
+.. list-table:: Branch clock edges at 40% load, 13,979 edges of clk_core (r19, make branch-idle)
    :header-rows: 1
 
    * - branch
@@ -138,7 +138,7 @@ changes and no SRAM below it is enabled.
 
 The idle edges of all branches cost 126.7 uW in the cells and an estimated
 3.69 mW in the SRAM clocks, 3.64 mW of it below the neighbor-store branch
-(r17). The SRAM part rests on the abstract views.
+(r19). The SRAM part rests on the abstract views.
 
 
 Sign-off's power check
@@ -149,7 +149,7 @@ workload, with activity on all 565,682 pins, and adds the specification's
 fixed SRAM figures for the IR analysis (2.5 mW for each 256 x 128 and 1.2 mW
 for each 128 x 64, 22.30 mW in all). Use its total for the supply.
 
-.. list-table:: Full-load power of the sign-off power check at SS in mW (r17)
+.. list-table:: Full-load power of the sign-off power check at SS in mW (r19)
    :header-rows: 1
 
    * - clock tree
@@ -179,10 +179,10 @@ Sign-off solves the static drop of each rail at the full-load power of its
 power check, at SS and 100 C, with the supplies ideal at the M9 points under
 the bump pads (173 points for VDD and 164 for VSS). Static drop is linear in
 the load current, so the limit of 3% at 1.25 times full-load power is
-checked as 2.4% at full load. The column at 1.25 times is r17's figure
+checked as 2.4% at full load. The column at 1.25 times is r19's figure
 scaled by 1.25 and was not solved on its own.
 
-.. list-table:: Static drop per rail (r17, sign-off)
+.. list-table:: Static drop per rail (r19, sign-off)
    :header-rows: 1
 
    * - rail
@@ -202,18 +202,18 @@ scaled by 1.25 and was not solved on its own.
      - TP1 supply pin at (123.541, 11.520)
 
 Both worst points lie at the transpose macros on the south edge. The mean
-drop over all supply pins is 0.93 mV on VDD and 0.95 mV on VSS (r17). The
+drop over all supply pins is 0.93 mV on VDD and 0.95 mV on VSS (r19). The
 drop rests on the SRAM power above and is therefore an estimate too.
 
 .. figure:: ir_vdd.png
-   :alt: static drop of VDD at full load, r17
+   :alt: static drop of VDD at full load, r19
 
-   Static drop of VDD at full load, from the sign-off run of r17.
+   Static drop of VDD at full load, from the sign-off run of r19.
 
 .. figure:: ir_vss.png
-   :alt: static drop of VSS at full load, r17
+   :alt: static drop of VSS at full load, r19
 
-   Static drop of VSS at full load, from the sign-off run of r17.
+   Static drop of VSS at full load, from the sign-off run of r19.
 
 ``make ir-maps`` draws both maps from the solver results of the last whole
 sign-off run. Each bin of 1.32 um shows the worst drop of the supply pins in

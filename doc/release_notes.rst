@@ -458,7 +458,52 @@ review*, finding S2). The spare census reports the count of unused spare gates
 with and without dont_touch, and fails if one lacks it. ``make check-faults``
 gets a 23rd bad input for that.
 
-The release run of release 1.3 is still to be made.
+Release 1.3 is commit e0452c4. Run r18 rebuilt both netlists from the new
+sources on a working build, byte for byte as before. Run r19 then built
+e0452c4 from a clean checkout and ran ``make signoff
+SIGNOFF_FLAGS=--record`` with every step passing, the release run on the
+same build and ``make handoff handoff-check``. The routed DEF of the ECO is
+byte for byte r17's, so the delivered layout is release 1.2's.
+
+.. list-table:: Release 1.2 (r17) against release 1.3 (r19)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (r17)
+     - release 1.3 (r19)
+   * - release run
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 31 checks
+   * - setup slack, ``clk_core`` at SS
+     - +57.1 ps
+     - +57.1 ps
+   * - hold slack, FF
+     - +4.4 ps
+     - +4.4 ps
+   * - full-load power (sign-off)
+     - 68.49 mW
+     - 68.49 mW
+   * - frozen items against the base
+     - 12 of 12
+     - 12 of 12
+   * - committed views that sign-off rebuilds
+     - 5 (LEF, three Liberty views, fingerprint)
+     - 8 (LEF, six Liberty views, fingerprint)
+   * - unused spare gates with dont_touch in the ECO's database
+     - 0 of 1,336 (not checked)
+     - 1,336 of 1,336
+   * - own bad inputs refused (``make check-faults``)
+     - 22 of 22
+     - 23 of 23
+   * - hand-off bad copies refused
+     - 6 of 6
+     - 7 of 7
+   * - whole ``make signoff``
+     - 209 min
+     - 140 min, with the scan shift simulation beside the other own checks
+
+The 0 of 1,336 for release 1.2 was read from r17's ECO database by the new
+census in r18. Release 1.2 did not check it.
 
 
 Cell count against the statement of work

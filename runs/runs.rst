@@ -139,7 +139,7 @@ area the standard-cell area in um2.
      - 0 after detailed route
      - 0
      - 20,031
-     - README, Status
+     - *Release notes*, release 1.1
    * - r13 base with spare cells, clean checkout
      - c80cb8a (sign-off from d74fbd7)
      - GDS; sign-off not complete
@@ -200,6 +200,16 @@ area the standard-cell area in um2.
      - 0 (eco finish)
      - 20,213
      - `r18-eco-patch-form`_
+   * - r19 release 1.3, clean checkout, whole, and release run
+     - e0452c4
+     - ECO GDS, make signoff with every step passing, then the release run
+     - +57.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0 after detailed route (base)
+     - 0
+     - 20,213
+     - `r19-release-1.3`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -212,8 +222,9 @@ and in its run record.
 The function checks (bench, coverage, mutants) are recorded in
 `r03-mutants`_, `r07-mutants`_ and, for the whole runs, in
 `r05-signoff-pass`_ and `r07-signoff-closure`_. ``signoff.csv`` holds the
-figures of r11 (release 1.1), which every later whole run is compared with;
-before that it held r07's, which the release run r08 matched in all 18.
+figures of r16 (the ECO layout of release 1.2), which r17 and r19 wrote again
+byte for byte; before that it held r11's and, earlier, r07's, which the
+release run r08 matched in all 18.
 
 .. _r01-first-synthesis: r01-first-synthesis.rst
 .. _r02-first-layout: r02-first-layout.rst
@@ -233,3 +244,4 @@ before that it held r07's, which the release run r08 matched in all 18.
 .. _r16-release-1.2: r16-release-1.2.rst
 .. _r17-release-1.2-rebuild: r17-release-1.2-rebuild.rst
 .. _r18-eco-patch-form: r18-eco-patch-form.rst
+.. _r19-release-1.3: r19-release-1.3.rst
