@@ -95,6 +95,7 @@ module ipr #(
   wire [1:0]   coef_htype;
   wire [1:0]   coef_vtype;
   wire         coef_busy;
+  wire         coef_body;
 
   ipr_parse u_parse (
     .clk        (clk_core),
@@ -115,7 +116,8 @@ module ipr #(
     .coef_log2n (coef_log2n),
     .coef_htype (coef_htype),
     .coef_vtype (coef_vtype),
-    .coef_busy  (coef_busy)
+    .coef_busy  (coef_busy),
+    .coef_body  (coef_body)
   );
 
   // branch clock gates
@@ -130,8 +132,11 @@ module ipr #(
 
   // Wake the sequencer and the stores from a beat on the FIFO read side, because the
   // command that it carries can start a tail read in the stores on the edge after the
-  // sequencer takes it.
-  wire front_busy = fifo_busy | cmd_valid;
+  // sequencer takes it. No beat in the body of a coefficient packet yields a command,
+  // so the FIFO term is masked there and the two branches close while the transform
+  // takes the body.
+  wire fifo_wake  = fifo_busy & ~coef_body;
+  wire front_busy = fifo_wake | cmd_valid;
   wire seq_wake   = seq_busy | front_busy;
 
   wire seq_clk;

@@ -19,7 +19,8 @@ module ipr_parse (
   output wire [2:0]   coef_log2n,
   output wire [1:0]   coef_htype,
   output wire [1:0]   coef_vtype,
-  output wire         coef_busy
+  output wire         coef_busy,
+  output wire         coef_body
 );
 
   localparam KIND_CONFIG = 2'd0;
@@ -179,5 +180,10 @@ module ipr_parse (
   assign coef_htype = held_data[54:53];
   assign coef_vtype = held_data[56:55];
   assign coef_busy  = forward & ~header;
+
+  // The body of a forwarded coefficient packet ends while two payload beats
+  // remain, two cycles before the decoder can take the last beat, because the
+  // sequencer's branch needs that lead before the command transfers.
+  assign coef_body  = forward & (remaining > 8'd2);
 
 endmodule
