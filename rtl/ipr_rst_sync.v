@@ -1,10 +1,12 @@
 // Reset synchronizer
 //
-// The reset is asserted at once and released after two edges of the clock. In test mode the
+// The reset is asserted and released on an edge of the clock, two edges after the port. Both
+// clocks run during a reset, so the first stage has no asynchronous clear: an assertion between
+// edges would otherwise reach the logic behind the output on different edges. In test mode the
 // port drives the output directly, so that a tester controls the reset. The bypass is built
 // from instantiated cells, so that synthesis keeps it apart from the logic after it: with
 // test_mode low, the term that carries the port is a constant one on a net of its own, and
-// the port then reaches only the two synchronizer stages.
+// the port then reaches only the first synchronizer stage.
 
 module ipr_rst_sync (
   input  wire clk,
@@ -13,16 +15,15 @@ module ipr_rst_sync (
   output wire rst_n_out
 );
 
-  reg [1:0] stage;
+  reg stage1;
+  reg stage2;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      stage <= 2'b00;
-    else
-      stage <= {stage[0], 1'b1};
+  always @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
-  // rst_n_out = (stage[1] | test_mode) & (rst_n | ~test_mode)
+  // rst_n_out = (stage2 | test_mode) & (rst_n | ~test_mode)
   wire test_mode_n;
   wire sync_term;
   wire port_term;
@@ -33,7 +34,7 @@ module ipr_rst_sync (
   );
 
   OR2x2_ASAP7_75t_R u_bypass_sync (
-    .A (stage[1]),
+    .A (stage2),
     .B (test_mode),
     .Y (sync_term)
   );
