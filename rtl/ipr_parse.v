@@ -78,7 +78,10 @@ module ipr_parse (
   wire header_take = ~needs_out | out_free;
   wire beat_take   = ~forward | (coef_ready & commit_ok);
 
-  assign in_ready = header ? header_take : beat_take;
+  // Take no beat in reset. The FIFO's two sides take the parser reset from synchronizers of their
+  // own clocks, so a beat written after the assertion can reach the read side's output one edge
+  // before that side resets, and the output slot, which the parser reset keeps, must not take it.
+  assign in_ready = ~rst & (header ? header_take : beat_take);
 
   wire take         = in_valid & in_ready;
   wire take_header  = take & header;
