@@ -7,38 +7,21 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 
-# The layout that sign-off, the hand-off and the own checks read. The delivered layout is the
-# metal-only ECO of the wake change on the spare-cell base (LAYOUT=eco), whose RTL is the frozen
-# RTL in rtl/ with the patches in eco/ applied to a copy in the ECO's folder. LAYOUT=base signs off
-# the base itself, built from rtl/, with its own configuration.
-LAYOUT ?= eco
-ECO_BUILD ?= build/eco
-ifeq ($(LAYOUT),base)
-CONFIG := signoff/ipr_base.toml
-SIGNOFF_NAME := ipr_base
-LAYOUT_BUILD := build/flow
-LAYOUT_TARGETS := finish gds base-fingerprint
-LAYOUT_RTL_DIR := rtl
-LAYOUT_RTL_TARGET :=
-else ifeq ($(LAYOUT),eco)
+# The delivered layout is built from rtl/ to GDS in build/flow, and signoff/ipr.toml judges it.
+# The metal-only ECO of releases 1.2 and 1.3 (eco/, flow/eco.mk and the scripts they name) is
+# kept in the tree but no longer builds the delivered layout.
 CONFIG := signoff/ipr.toml
 SIGNOFF_NAME := ipr
-LAYOUT_BUILD := $(ECO_BUILD)
-LAYOUT_TARGETS := finish gds base-fingerprint eco-synth eco-equiv spare-eco
-LAYOUT_RTL_DIR := $(ECO_BUILD)/rtl
-LAYOUT_RTL_TARGET := eco-rtl
-SPARE_USED := $(ECO_BUILD)/spares_used.txt
-else
-$(error LAYOUT is base or eco, not $(LAYOUT))
-endif
-BRANCH_RTL := $(LAYOUT_RTL_DIR)
-BASE_CONFIG := signoff/ipr_base.toml
+LAYOUT_BUILD := build/flow
+LAYOUT_TARGETS := finish gds
+LAYOUT_RTL_DIR := rtl
+LAYOUT_RTL_TARGET :=
+BRANCH_RTL := rtl
 SIGNOFF_BUILD := build/signoff/$(SIGNOFF_NAME)
 HANDOFF_SIGNOFF := $(SIGNOFF_BUILD)
 
 include flow/flow.mk
 include flow/back.mk
-include flow/eco.mk
 
 include flow/handoff.mk
 -include scripts/checks.mk
@@ -49,7 +32,6 @@ include scripts/proofs.mk
 help:
 	@echo "make ci          what continuous integration runs (the test command)"
 	@echo "make function    sign-off function checks: lock, design, bench, coverage, mutants"
-	@echo "make eco-rtl     the frozen RTL copied to build/eco/rtl with the patches in eco/ applied"
 	@echo "make place       synthesis, floorplan, grid, scan and placement"
 	@echo "make early       sign-off constraint and tap checks on the placed design"
 	@echo "make cases       regenerate the bench cases from the reference model"
@@ -80,14 +62,14 @@ cases-check:
 function: $(LAYOUT_RTL_TARGET)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-# constraints and taps on the placed database, which is the base's
+# constraints and taps on the placed database
 early: place
-	$(SIGNOFF) run $(BASE_CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/placed.def -j $(SIGNOFF_JOBS)
 
 # Continuous integration runs two groups side by side: the function checks, and the layout to
 # placement with its checks. Each group runs its steps in order, every step even when an earlier
 # one fails, and the target fails if any step did.
-CI_FUNCTION_STEPS = model-test cases-check eco-rtl eco-rtl-fault function wake-proof wake-proof-fault
+CI_FUNCTION_STEPS = model-test cases-check function wake-proof wake-proof-fault
 CI_LAYOUT_STEPS = flow-ci early
 
 ci:

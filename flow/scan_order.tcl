@@ -68,7 +68,7 @@ proc nearest_path {items x y} {
 
 proc first_stage {inst} {
   set name [string map [list \\ ""] [$inst getName]]
-  return [expr {[string match {*.stage1} $name] || [string match {*.stage1\[*} $name]}]
+  return [regexp {\.stage1(\[|\$|$)} $name]
 }
 
 # order each branch from its latest leaves to its earliest

@@ -60,7 +60,7 @@ proc port_x {block name} {
 
 proc first_stage {inst} {
   set name [string map [list \\ ""] [$inst getName]]
-  return [expr {[string match {*.stage1} $name] || [string match {*.stage1\[*} $name]}]
+  return [regexp {\.stage1(\[|\$|$)} $name]
 }
 
 set description [open $build_dir/scan_chains.tsv w]

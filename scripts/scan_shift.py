@@ -20,7 +20,6 @@ SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^DLL\w*_ASAP7_75t_\w+$")
 BRANCH_GATE = re.compile(r"^.*u_branch.*\.u_cg\.u_icg$")
-SYNCHRONIZER = re.compile(r"^u_rst_\w+\.stage")
 FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?(\$|$)")
 
 
@@ -396,7 +395,7 @@ def main():
     say(TAG, f"{link_count} scan links, {latch_count} lock-up latches, {crossing_count} links between clock "
              f"branches, each through a latch on its launching clock")
 
-    # every flop but the reset synchronizers and the spare flops is scanned, and every scan enable
+    # every flop but the spare flops is scanned, and every scan enable
     # comes from scan_en
     # The spare flops have every input tied low until an ECO uses them, and stay out of the chains.
     in_chains = {name for flops, _, _ in traced.values() for name in flops}
@@ -411,7 +410,7 @@ def main():
         if is_spare(name):
             spares += 1
             continue
-        if name not in in_chains and name not in on_links and not SYNCHRONIZER.match(name):
+        if name not in in_chains and name not in on_links:
             unscanned.append(f"{name} ({master})")
         if SCAN_FLOP.match(master) and enable_root(connectivity, name) != "scan_en":
             wrong_enable.append(name)
@@ -422,7 +421,7 @@ def main():
     if wrong_enable:
         fail(f"{len(wrong_enable)} scan flops take SE from elsewhere than scan_en, for example {wrong_enable[:5]}")
     say(TAG, f"{len(in_chains)} flops in chains and {len(on_links)} lock-up latches on their links, "
-             f"{spares} spare flops passed over, every other register is a reset synchronizer stage")
+             f"{spares} spare flops passed over")
 
     # chain tables and flop probes for the testbench
     chain_count = len(outputs)

@@ -1,5 +1,5 @@
-# Sign-off settings shared by the release layout (ipr.toml) and the spare-cell base (ipr_base.toml):
-# modes, macros, inserted scan, allowed latches, power and clock-domain crossings.
+# Sign-off settings shared by the delivered layout (ipr.toml) and the spare-cell base of the metal-only ECO
+# (ipr_base.toml): modes, macros, inserted scan, allowed latches, power and clock-domain crossings.
 
 [[mode]]
 name = "func"
