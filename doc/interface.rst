@@ -20,7 +20,8 @@ Parameters
      - meaning
    * - ``LANES``
      - 2
-     - samples predicted, transformed and reconstructed per cycle
+     - samples predicted, transformed and reconstructed per cycle, 1 or 2
+       (specification, section Sizing)
    * - ``SCAN_CHAINS``
      - 16
      - width of ``scan_in`` and ``scan_out``
@@ -48,7 +49,7 @@ and the setup uncertainty.
    * - ``rst_core_n``
      - in
      - 1
-     - core reset, active low, asynchronous
+     - core reset, active low, at any phase of either clock
    * - ``clk_prs``
      - in
      - 1
@@ -56,7 +57,7 @@ and the setup uncertainty.
    * - ``rst_prs_n``
      - in
      - 1
-     - parser reset, active low, asynchronous
+     - parser reset, active low, at any phase of either clock
 
 .. list-table:: Parser port (``clk_prs``)
    :header-rows: 1
@@ -147,8 +148,10 @@ A beat transfers at a rising edge of the port's clock at which valid and
 ready are both 1. The rules are the same on both ports.
 
 - The source must not make valid depend on ready. Once valid is 1, valid and
-  the data stay unchanged until the beat transfers. A core reset is the only
-  exception, on the deblocking port (see `Resets at the ports`_).
+  the data stay unchanged until the beat transfers. A core reset is one
+  exception, on the deblocking port, and a parser reset is the other. While
+  ``rst_prs_n`` is asserted the parser can drop ``prs_valid`` or change its
+  beat (see `Resets at the ports`_).
 - Ready can rise and fall in any cycle, with or without a beat on offer.
 - ``prs_ready`` comes from a flop. ``dbk_ready`` feeds only the small logic in
   front of the output flops, and no combinational path runs from it to
@@ -232,26 +235,34 @@ Resets at the ports
    * - event
      - behaviour at the ports
    * - either reset asserted
-     - ``prs_ready`` is 0 by the third rising edge of ``clk_prs`` after the
-       assertion and stays 0 while the reset is asserted. A beat that
-       transfers after the assertion is discarded.
+     - The flop of ``prs_ready`` takes 0 on the third rising edge of
+       ``clk_prs`` after the assertion, and ``prs_ready`` stays 0 while the
+       reset is asserted. A beat can still transfer on edges 1 to 3, and
+       every beat that transfers after the assertion is discarded.
    * - reset released
      - ``prs_ready`` rises once the release has passed the synchronizers of
        ``clk_prs``, on the edge given in `Parser port after a reset`_. You
        can hold a beat valid across the release, and it transfers on the
        first edge at which ``prs_ready`` is 1.
    * - ``rst_core_n`` asserted
-     - ``dbk_valid`` is 0 by the third rising edge of ``clk_core`` after the
-       assertion and stays 0 while the reset is asserted. A beat on offer is
+     - The flop of ``dbk_valid`` takes 0 on the third rising edge of
+       ``clk_core`` after the assertion, and ``dbk_valid`` stays 0 while the
+       reset is asserted. Up to that edge the port works as usual, so a beat
+       can still transfer on edges 1 to 3. A beat still on offer then is
        withdrawn, and the unit's remaining beats never come. The deblocking
-       filter must discard a unit that ends without its last beat.
-       ``dbk_ready`` is ignored.
+       filter must discard a unit that ends without its last beat. From that
+       edge on ``dbk_ready`` is ignored.
    * - ``rst_prs_n`` alone
      - The deblocking port goes on. Units whose command had reached the
        sequencer come out whole, and the units that come out are a prefix, in
        stream order, of those sent before the reset. The parser starts again
        with a header beat and can send units of the same picture without a
-       new configuration packet.
+       new configuration packet. A unit or configuration whose last beat was
+       followed at the port by at least 17 more beats before the assertion
+       has left the FIFO (16 entries and the read side's output register)
+       and is kept. A later one can be lost. Before you continue the
+       picture, send its configuration again if it can have been lost, and
+       let no unit read the row above from a unit that can have been lost.
    * - ``rst_core_n`` alone
      - The parser is not reset and goes on. The write side of the FIFO
        discards the rest of the packet in transit, counted from its header,
@@ -264,8 +275,12 @@ Resets at the ports
      - ``prs_ready`` and ``dbk_valid`` are never unknown once both resets
        have been applied for their minimum length.
 
-The effect of each reset inside the unit, and its minimum length, are given
-in the specification, section Resets.
+Edge 1 is the first rising edge of the clock after the port changes. With
+``test_mode`` at 0, an assertion that misses the setup time of edge 1 at the
+first synchronizer flop is taken one edge later. With ``test_mode`` at 1 the
+synchronizers are bypassed, and the flops take the assertion on edge 1. The
+effect of each reset inside the unit, and its minimum length, are given in
+the specification, section Resets.
 
 Parser port after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,21 +328,22 @@ the edge in the last column.
      - 2
 
 With ``test_mode`` at 0 the release passes two synchronizer flops. A release
-that falls inside the recovery window of edge 1 can be taken at edge 2
+that misses the setup time of edge 1 at the first flop is taken at edge 2
 instead, so in silicon ``prs_ready`` rises on edge 3 or 4 and the first beat
 transfers on edge 4 or 5. With ``test_mode`` at 1 the synchronizers are
 bypassed and the port reaches the flops as a synchronous reset, so the
 release must meet the setup time of edge 1.
 
-The synchronizers of ``clk_core`` do not delay ``prs_ready``. The read side
-of the FIFO and the packet decoder leave reset on the second rising edge of
-``clk_core`` after the release (the third when the release falls inside the
-recovery window of the first), which is at most 3 x 1.250 = 3.75 ns after it
-whatever the phase of the two clocks. Edge 4 of ``clk_prs`` comes at least
-3 x 1.876 = 5.63 ns after the release, so the first beat always finds the
-read side running. With ``test_mode`` at 1 both sides leave reset on their
-own edge 1. The beat then reaches the packet decoder once the write pointer
-has crossed the two synchronizer flops of ``clk_core``.
+The synchronizers of ``clk_core`` do not delay ``prs_ready``. They release on
+the second rising edge of ``clk_core`` after the port, and the read side of
+the FIFO and the packet decoder leave reset on the next edge, the third (the
+fourth when the release misses the setup time of the first). That edge comes
+at most 4 x 1.250 = 5.0 ns after the release whatever the phase of the two
+clocks. Edge 4 of ``clk_prs`` comes at least 3 x 1.876 = 5.63 ns after the
+release, so the first beat always finds the read side running. With
+``test_mode`` at 1 both sides leave reset on their own edge 1. The beat then
+reaches the packet decoder once the write pointer has crossed the two
+synchronizer flops of ``clk_core``.
 
 
 Shared resources and ordering
@@ -540,7 +556,7 @@ tail read can start one edge later.
 Every branch's synchronized reset is the core reset in ``clk_core``, except
 that of ``u_branch_itx``, which is either reset in ``clk_core`` because the
 parser reset drops the transform's unit in transit. The synchronized reset
-is asserted as soon as the port is, so a branch passes every edge from the
-second rising edge of
-``clk_core`` after its reset is asserted to the first edge after the release.
+follows the port by two rising edges of ``clk_core``, on assertion and on
+release alike, so a branch passes every edge from the fourth rising edge of
+``clk_core`` after the port is asserted to the third after it is released.
 While ``scan_en`` is 1 every branch passes every edge.

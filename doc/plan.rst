@@ -109,11 +109,12 @@ Sizing
 ~~~~~~
 
 **LANES = 2.** The parameter ``LANES`` sets how many samples are predicted,
-transformed and reconstructed per cycle. It must be 1, 2 or 4, a power of two
-so that it divides every row. One lane cannot carry the stream, because even a
+transformed and reconstructed per cycle. It must be 1 or 2, because at four
+lanes both transform passes need a transpose access on every cycle, and
+neither the rate nor the loop bound then holds. One lane is correct at one
+sample per cycle, but it cannot carry the stream, because even a
 32 x 32 unit then delivers 1,024 samples in 1,034 cycles, below the mean need
-derived in `Throughput`_. Four lanes would double the transform and the lanes.
-The build therefore uses two lanes.
+derived in `Throughput`_. The build therefore uses two lanes.
 
 
 Ports
@@ -231,7 +232,9 @@ Unit command
 
 x0 and y0 are multiples of N. You must send the units of one CTU together and
 the CTUs in raster order, and in each coding unit the luma unit comes before
-its Cb and Cr units. A unit never lies outside the picture width.
+its Cb and Cr units. A unit never lies outside the picture width. Every
+sample of the row above that a unit reads must have been reconstructed by a
+unit of the current picture.
 
 Inside a CTU the units follow the split order: the four quadrants of a split in
 Z order, or, with coding order enabled, the right column of a split before its
@@ -264,10 +267,16 @@ Decoder rules
 - Units and their coefficient packets are dropped while no picture is active.
   A picture becomes active when a configuration packet passes the decoder.
   Only the core reset clears this flag.
+- A dropped command never reaches the sequencer. It counts as no unit for
+  availability (the CTU processed just before, the unit just before), for
+  the edge bypass or for the CTU walk.
 
 
 Prediction
 ----------
+
+The formulas of this section are the unit's own, written to the statement of
+work, and do not reproduce the decoding process of the EVC standard.
 
 Samples are 10-bit (0 to 1023). N is the unit size, Wc the width of the
 component (W for luma, W / 2 for chroma) and S the CTU size of the component
@@ -697,10 +706,12 @@ Reconstruction loop
 The loop runs from the cycle in which the last group of unit A leaves the
 residual adder (cycle 0, ``rec_valid`` with ``rec_last``) to the cycle in
 which the first group of the next unit B leaves it. It must close within 12
-cycles when nothing stalls. The pipeline never overlaps two units in
-prediction. B's bank is completed after A's last group, whether or not B
-depends on A, and the sequencer has read every other neighbor of B and
-precomputed its parameters while A ran.
+cycles when nothing stalls, that is, when ``dbk_ready`` is high, B was sent
+before A began, no reset or configuration lies between A and B, and a coded
+B has its first residual group in the residual FIFO. The pipeline never
+overlaps two units in prediction. B's bank is completed after A's last
+group, whether or not B depends on A, and the sequencer has read every other
+neighbor of B and precomputed its parameters while A ran.
 
 .. list-table::
    :header-rows: 1
@@ -917,8 +928,9 @@ Clocks
      - 300 ps
      - scan shift
 
-The two clocks are asynchronous. Setup uncertainty is 3% of each period and
-hold uncertainty is 8 ps everywhere. Crossings and asynchronous inputs are
+``clk_core`` runs at 1.250 ns, and ``clk_prs`` at 1.876 ns or slower, at any
+phase to ``clk_core``. Setup uncertainty is 3% of each period and hold
+uncertainty is 8 ps everywhere. Crossings and asynchronous inputs are
 bounded by a maximum delay of one core period, with hold not checked. Derates are 5%
 early and late on cells and nets, and 10% on the SRAMs, whose views are
 typical only, so figures on paths through them are estimates.
@@ -1006,12 +1018,24 @@ alone, before the branch gates were built.
 Resets
 ------
 
-Both resets are active low and asynchronous at the ports. Each is
-synchronized into both clocks, with asynchronous assertion and a two-flop
-release. Every other flop with a reset resets synchronously, because ASAP7
-has no scan flop with an asynchronous reset. The FIFO and the packet decoder
-restart on either reset, because the FIFO pointers must restart together. The
-rest of each domain resets only with its own reset.
+Both resets are active low and can change at any phase of either clock. Each
+is synchronized into each clock by two flops with no asynchronous clear, so
+it asserts and releases on a rising edge of that clock. The synchronizer
+output changes on the second edge after the port, and every flop behind it
+takes the change on the third. Logic that a reset does not clear, such as
+the decoder's output slot and the transform's claims on the transpose
+halves, reads the reset as a data term and must see it on the same edge as
+the logic that the reset clears, so the assertion is synchronous as well as
+the release. Both clocks run during a reset (see `Minimum length`_), so an
+asynchronous assertion would gain nothing. Every flop with a reset resets
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. The
+FIFO and the packet decoder restart on either reset, because the FIFO
+pointers must restart together. The decoder takes no beat while it is in
+reset. The two sides of the FIFO see a parser reset through synchronizers of
+their own clocks, so a beat that the write side accepts on the first edges of
+the reset can reach the read side's output just before that side resets, and
+it must not reach the decoder's output slot. The rest of each domain resets
+only with its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -1020,8 +1044,10 @@ rest of each domain resets only with its own reset.
    * - reset
      - effect
    * - ``rst_prs_n`` alone
-     - The FIFO (both sides) and the packet decoder restart, and the beats
-       in the FIFO are lost. The core finishes every unit whose command has
+     - The FIFO (both sides) and the packet decoder restart. A configuration
+       or unit command that waits in the decoder for the sequencer is kept
+       and passes on. Only the beats in the FIFO, its read side's output
+       register included, and a packet still in progress are lost. The core finishes every unit whose command has
        reached the sequencer, the transform drops a unit whose coefficients
        are incomplete, and the deblocking handshake goes on. The picture
        configuration, active and pending, is kept in the sequencer, and the
@@ -1046,8 +1072,9 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 You must hold a reset asserted for at least **16 cycles of** ``clk_prs``
-(30.0 ns) with both clocks running. The length covers the longest chain of
-flops that a reset must clear, in either clock:
+(30.0 ns at the rated 1.876 ns) with both clocks running. The length covers
+the longest chain of flops that a reset must clear, in either clock, counted
+from the port:
 
 .. list-table::
    :header-rows: 1
@@ -1055,19 +1082,24 @@ flops that a reset must clear, in either clock:
 
    * - chain
      - length
-   * - core: arrival within a cycle, the enable flop of a branch gate, the
-       enable flop of a leaf gate, then the gated flop
-     - 4 ``clk_core`` cycles, 5.0 ns
-   * - parser side: arrival, the enable flop of a gate, the gated flop
-     - 3 ``clk_prs`` cycles, 5.6 ns
-   * - FIFO pointers: the pointer resets as in the row above, then crosses
+   * - core: capture by the first synchronizer flop (two cycles when the
+       assertion misses the setup time of the first edge), the second
+       synchronizer flop, the enable flop of a branch gate, the enable flop
+       of a leaf gate, then the gated flop
+     - 6 ``clk_core`` cycles, 7.5 ns
+   * - parser side: capture as above, the second synchronizer flop, the
+       enable flop of a gate, the gated flop
+     - 5 ``clk_prs`` cycles, 9.4 ns
+   * - FIFO pointers: a pointer resets as in the rows above, then crosses
        through two synchronizer flops and one cycle of phase in the other
        clock
-     - 3 + 3 cycles of the two clocks, 9.4 ns
+     - 5 + 3 or 6 + 3 cycles of the two clocks, 13.1 ns
 
-The longest chain is 9.4 ns, five ``clk_prs`` cycles. The 16 cycles cover it
-about three times over, so that a stage or a gate level added later does not
-change the rule.
+The longest chain is 13.1 ns, seven ``clk_prs`` cycles. The release passes
+the same two synchronizer flops, so the logic sees the reset for about as
+long as the port holds it, and counting them against the length errs on the
+safe side. The 16 cycles cover the longest chain more than twice over, so
+that a stage or a gate level added later does not change the rule.
 
 
 Test modes
@@ -1089,18 +1121,18 @@ Test modes
 
 When ``test_mode`` is 1 the reset synchronizers are bypassed and the raw port
 resets act, still synchronously at the flops. The bypass computes
-``(stage[1] | test_mode) & (rst_n | ~test_mode)`` from an inverter, two OR
+``(stage2 | test_mode) & (rst_n | ~test_mode)`` from an inverter, two OR
 gates and an AND gate that the RTL instantiates from the cell library, so
 that synthesis cannot merge it into the logic after it. With ``test_mode``
 at 0 the OR gate that carries the port drives a constant 1, and the port
-then reaches only the two synchronizer stages. Every clock gate takes
+then reaches only the first synchronizer stage. Every clock gate takes
 ``scan_en`` as its test enable, so all gates are open while it is 1. There
 are 16 chains. Chains 0 and 1 are on ``clk_prs`` and chains 2 to 15 on
 ``clk_core``, balanced in length. The chains are stitched in the layout, so
 the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused. No chain mixes
-the two clocks, no chain ends on the first stage of a synchronizer, and the
-flops of the reset synchronizers, which have an asynchronous reset, stay out
-of the chains.
+the two clocks, and no chain ends on the first stage of a synchronizer. The
+flops of the reset synchronizers have no reset and sit in the chains like
+every other flop.
 
 Scan order
 ~~~~~~~~~~
