@@ -188,8 +188,15 @@ detailed_placement
 # which load them through one cell, and leaves the rows about 10 ps late with 18 ps of OCV below
 # a common point five levels up, so each of those 2,048 paths needed hold delay at FF. One level
 # up the rows are clocked ahead of the words.
+set row_gates {}
 foreach inst [$block getInsts] {
-  if {![string match {u_itx.u_row.g_rows*u_cg_rows.u_icg} [$inst getName]]} continue
+  if {[string match {u_itx.u_row.g_rows*u_cg_rows.u_icg} [$inst getName]]} {
+    lappend row_gates $inst
+  }
+}
+
+# A leaf buffer that fed only its row gate is removed, so the gates are listed first.
+foreach inst $row_gates {
   set clock_pin [$inst findITerm CLK]
   set leaf [$clock_pin getNet]
   set driver [net_driver $leaf]
