@@ -69,10 +69,10 @@ set_input_delay {*}$prs_outside -max 938 -add_delay [get_ports {scan_en test_mod
 set_input_delay {*}$prs_outside -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # asynchronous resets
-# Each reset port enters a two-flop synchronizer in each clock, at any phase, so only a one-period
-# bound applies to its path into them.
+# Each reset is asserted at any time and released through its two-flop synchronizers, so only a
+# one-period bound applies to its path into them.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {rst_core_n rst_prs_n}]
-# The port is resynchronized in each clock, so hold has no meaning here.
+# The release is resynchronized, so the removal check has no meaning here.
 set_false_path -hold -from [get_ports {rst_core_n rst_prs_n}]
 
 # clock domain crossings

@@ -1,12 +1,12 @@
 // Reset synchronizer
 //
-// The reset is asserted and released on an edge of the clock, two edges after the port. Both
-// clocks run during a reset, so the first stage has no asynchronous clear: an assertion between
-// edges would otherwise reach the logic behind the output on different edges. In test mode the
-// port drives the output directly, so that a tester controls the reset. The bypass is built
-// from instantiated cells, so that synthesis keeps it apart from the logic after it: with
-// test_mode low, the term that carries the port is a constant one on a net of its own, and
-// the port then reaches only the first synchronizer stage.
+// The port clears the first stage at once, and the output follows it on the next edge of the
+// clock; the release passes both stages. The output therefore changes only on an edge, so all
+// logic behind it, including logic that the reset does not clear, sees the assertion on the same
+// edge. In test mode the port drives the output directly, so that a tester controls the reset.
+// The bypass is built from instantiated cells, so that synthesis keeps it apart from the logic
+// after it: with test_mode low, the term that carries the port is a constant one on a net of its
+// own, and the port then reaches only the first synchronizer stage.
 
 module ipr_rst_sync (
   input  wire clk,
@@ -18,10 +18,15 @@ module ipr_rst_sync (
   reg stage1;
   reg stage2;
 
-  always @(posedge clk) begin
-    stage1 <= rst_n;
-    stage2 <= stage1;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      stage1 <= 1'b0;
+    else
+      stage1 <= 1'b1;
   end
+
+  always @(posedge clk)
+    stage2 <= stage1;
 
   // rst_n_out = (stage2 | test_mode) & (rst_n | ~test_mode)
   wire test_mode_n;

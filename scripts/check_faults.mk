@@ -146,7 +146,7 @@ fault-unchained-flop:
 	  || { echo "check-faults: FAIL: the check counted no spare flops, see $(FAULT_DIR)/check.log"; exit 1; }; \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^scan: error: 1 flop is in no chain. for example [^ ]+ .SDFH)
 
-# unknown outputs: the core reset synchronizer with its first stage tied inactive
+# unknown outputs: the core reset synchronizer with its first stage's clear tied inactive
 fault-xprop-reset: FAULT_DIR = $(FAULTS_BUILD)/xprop/reset
 fault-xprop-reset:
 	@echo "check-faults: $@: unknown-output check on a netlist whose core reset never asserts"

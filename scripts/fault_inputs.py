@@ -363,9 +363,9 @@ def gate_test_off(args):
 def drop_reset(args):
     text = read(args.input)
     high = tie_high(text)
-    name = f"{args.synchronizer}.stage1$_DFF_P_"
-    text, old = set_pin(text, name, "D", high)
-    say(f"{name} has D on {high.strip()} in place of {old.strip()}")
+    name = f"{args.synchronizer}.stage1$_DFF_PN0_"
+    text, old = set_pin(text, name, "RESETN", high)
+    say(f"{name} has RESETN on {high.strip()} in place of {old.strip()}")
     write(args.output, text)
 
 

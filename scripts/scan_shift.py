@@ -21,6 +21,7 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^DLL\w*_ASAP7_75t_\w+$")
 BRANCH_GATE = re.compile(r"^.*u_branch.*\.u_cg\.u_icg$")
 FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?(\$|$)")
+FIRST_STAGE_RESET = re.compile(r"^u_rst_\w+\.stage1(\$|$)")
 
 
 def trace_chain(connectivity, chain, port_in, port_out):
@@ -395,20 +396,25 @@ def main():
     say(TAG, f"{link_count} scan links, {latch_count} lock-up latches, {crossing_count} links between clock "
              f"branches, each through a latch on its launching clock")
 
-    # every flop but the spare flops is scanned, and every scan enable
-    # comes from scan_en
+    # every flop but the spare flops and the reset synchronizers' first stages is scanned, and every
+    # scan enable comes from scan_en
+    # A first stage has an asynchronous clear, and no scan flop has one.
     # The spare flops have every input tied low until an ECO uses them, and stay out of the chains.
     in_chains = {name for flops, _, _ in traced.values() for name in flops}
     on_links = {name for links, _ in traced_links.values() for names in link_latches(links) for name in names}
     unscanned = []
     wrong_enable = []
     spares = 0
+    first_stages = 0
     for master, name, pins in module.instances:
         cell = directions.get(master, {})
         if "CLK" not in cell or CLOCK_GATE.match(master):
             continue
         if is_spare(name):
             spares += 1
+            continue
+        if FIRST_STAGE_RESET.match(name):
+            first_stages += 1
             continue
         if name not in in_chains and name not in on_links:
             unscanned.append(f"{name} ({master})")
@@ -421,7 +427,7 @@ def main():
     if wrong_enable:
         fail(f"{len(wrong_enable)} scan flops take SE from elsewhere than scan_en, for example {wrong_enable[:5]}")
     say(TAG, f"{len(in_chains)} flops in chains and {len(on_links)} lock-up latches on their links, "
-             f"{spares} spare flops passed over")
+             f"{spares} spare flops and {first_stages} reset synchronizer first stages passed over")
 
     # chain tables and flop probes for the testbench
     chain_count = len(outputs)
