@@ -163,29 +163,33 @@ for {set x 0.0} {$x < $width} {set x [expr {$x + $reserved_pitch}]} {
   odb::dbObstruction_create $block $reserved [um $x] 0 [um [expr {min($x + $reserved_width, $width)}]] [um $height]
 }
 
-proc ports_matching {block patterns} {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
-      }
-    }
+# place every pin where release 1.3 placed it, so that the top level keeps its wiring
+# The table comes from that release's LEF. Its pins were placed by side: the parser port, clk_prs
+# and rst_prs_n on the west edge, the deblocking port on the east, the test ports, rst_core_n and
+# clk_core (at the centre) on the south, with no pin beside the transpose macros.
+set pin_table [open [file join [file dirname [info script]] pins.tsv]]
+set placed {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match "#*" $line] || [string match "pin\t*" $line]} continue
+  lassign [split $line \t] name layer x y width height
+  if {[$block findBTerm $name] eq "NULL"} {
+    puts "floorplan: FAIL pin $name of the pin table is no port of the block"
+    exit 1
   }
-  return $names
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  lappend placed $name
 }
+close $pin_table
 
-# place the pins by side, the core clock at the centre of the south edge
-set west [ports_matching $block {prs_* clk_prs rst_prs_n}]
-set east [ports_matching $block {dbk_*}]
-set south [ports_matching $block {scan_* test_mode scan_en rst_core_n}]
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {$width / 2.0}] 0] -force_to_die_boundary
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $east -region right:*
-set_io_pin_constraint -pin_names $south -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2 \
-  -exclude top:* -exclude bottom:[format %.3f-%.3f [expr {$tp_left - $macro_halo}] [expr {$tp_right + $macro_halo}]]
+# every signal port has its place
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact $placed [$bterm getName]] < 0} {
+    puts "floorplan: FAIL port [$bterm getName] is not in the pin table"
+    exit 1
+  }
+}
+puts "floorplan: [llength $placed] pins placed from the pin table"
 
 # keep signals on M1 to M7
 set_routing_layers -signal $signal_layers

@@ -49,7 +49,7 @@ $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.stamp
 floorplan: $(FLOW_BUILD)/pdn.odb signoff/ipr.bumps.toml
 
 $(FLOW_BUILD)/floorplan.stamp: $(FLOW_BUILD)/synth.v flow-force
-	$(call content_stamp,$< flow/floorplan.tcl $(FLOW_COMMON),$(PNR_VERSION))
+	$(call content_stamp,$< flow/floorplan.tcl flow/pins.tsv $(FLOW_COMMON),$(PNR_VERSION))
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.stamp
 	$(call layout_stage,floorplan,$(PNR_THREADS),$(FLOW_FUNC_SDC))
