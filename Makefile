@@ -38,6 +38,7 @@ help:
 	@echo "make signoff     the whole layout to GDS, the whole sign-off run and the own checks"
 	@echo "make ir-maps     pictures of both rails' static drop from the last whole sign-off run"
 	@echo "make check-faults  each own check run on a bad input, which it must refuse"
+	@echo "make reset-window  late reset assertion on the synthesized netlist (and reset-window-fault)"
 	@echo "make mutant-proofs  property proofs of the mutants that no port can show (and mutant-proofs-fault)"
 	@echo "make wake-proof  proof of the sequencer and store branch lead (and wake-proof-fault)"
 	@echo "make handoff     GDS, netlists, SPEF, LEF, Liberty, SDC and scan description in build/handoff"
@@ -50,12 +51,13 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# The committed cases must be what the model writes today.
+# The committed cases must be what the model writes today. The patches beside them are bad RTL
+# inputs of the own checks, which the model does not write.
 cases-check:
 	@rm -rf build/cases
 	@mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases
+	diff -r -q -x '*.patch' tests/cases build/cases
 	@echo "cases: committed cases equal the model's"
 
 # testbench on the RTL, coverage and mutants
@@ -95,7 +97,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOG := build/logs/signoff_run.log
 SIGNOFF_STEPS = handoff signoff-parallel handoff-check ir-maps doc-picture handoff-check-fault
 SIGNOFF_OWN_SCAN_STEPS = scan-check
-SIGNOFF_OWN_STEPS = xprop-check loop-run activity-runs power-runs target-check branch-idle layout-check hold-check
+SIGNOFF_OWN_STEPS = xprop-check reset-window loop-run activity-runs power-runs target-check branch-idle layout-check \
+  hold-check
 SIGNOFF_OWN_LAST_STEPS = spare-check check-faults
 SIGNOFF_OWN_VARIABLES = CHECK_SPEF=build/handoff/ipr_SS.spef
 

@@ -759,6 +759,41 @@ def case_reset_both():
     return case
 
 
+# Parser cycles waited after the last coefficient beat of the unit at (0,0) before each reset.
+# A parser cycle is 1.5 core cycles, so one pass of the parser resets steps across the core cycle
+# in which the packet decoder offers that beat to the transform. The second pass meets the core
+# clock at another phase.
+WINDOW_PASSES = (
+    (model.OP_RESET_PRS, "parser", range(8)),
+    (model.OP_RESET_PRS, "parser", range(8)),
+    (model.OP_RESET_CORE, "core", range(6)),
+    (model.OP_RESET_BOTH, "parser and core", range(6)),
+)
+
+
+def case_reset_window():
+    case = Case("reset_window", 29)
+    maker = UnitMaker(case.rng, coded=1.0, flags="left", profile="dense")
+    for index, (code, kind, delays) in enumerate(WINDOW_PASSES):
+        for delay in delays:
+            case.comment("%s reset %d parser cycles after the last beat of a coded 4x4 unit at (0,0)"
+                         % (kind, delay))
+            case.drain(60 + index)
+            case.config(4096, 1)
+            case.section_start()
+            case.unit(maker.make(0, 0, 0, 2, left=0))
+            case.reset(code, delay=delay)
+
+            case.comment("new picture at once, then coded units")
+            case.config(4096, 1)
+            case.section_end(200)
+            case.unit(maker.make(0, 1024, 0, 2))
+            case.unit(maker.make(0, 1028, 0, 2))
+            case.unit(maker.make(0, 1032, 0, 3))
+    case.end()
+    return case
+
+
 def vertical_split_ctu(maker, cx, cy, mode):
     """A CTU of four 32x32 coding units coded column by column."""
     units = []
@@ -830,6 +865,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_both": case_reset_both,
     "corners": case_corners,
+    "reset_window": case_reset_window,
 }
 
 

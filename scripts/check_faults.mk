@@ -13,7 +13,7 @@ FAULT_PLACED_CHAINS ?= $(FLOW_BUILD)/scan_chains.tsv
 FAULTS = fault-floorplan-chain fault-floorplan-pin fault-scan-skip fault-scan-invert fault-scan-lockup-missing \
   fault-scan-lockup-sync fault-scan-gate fault-unchained-flop fault-xprop-reset fault-xprop-rtl fault-bench-clip \
   fault-loop-figure fault-idle-sram fault-slvt fault-gating fault-ir-line fault-ir-nan fault-ir-rail fault-ir-cut \
-  fault-power fault-hold-open fault-spare-missing fault-spare-dont-touch
+  fault-power fault-hold-open fault-spare-missing fault-spare-dont-touch reset-window-fault
 
 .PHONY: check-faults $(FAULTS)
 
@@ -170,6 +170,44 @@ fault-xprop-rtl:
 	@$(FAULT_ENV) $(PYTHON) scripts/xprop.py --sim '$(CHECK_SIM)' --rtl $(FAULT_DIR)/rtl/*.v --netlist $(CHECK_SYNTH) \
 	  --work $(FAULT_DIR)/work > $(FAULT_DIR)/check.log 2>&1 && $(call fault_accepted,$(FAULT_DIR)/check.log); \
 	  $(call fault_expect,$(FAULT_DIR)/check.log,^xprop: rtl: unknown: dbk_valid)
+
+# reset window: the reset synchronizers as they were before their stages lost the asynchronous clear,
+# synthesized from a patched copy of rtl/ into a folder of their own
+# The synthesis rule sets FLOW_BUILD and FLOW_RTL for its target and every prerequisite, so the
+# folder and the sources are expanded once here.
+RESET_FAULT_BUILD := $(FAULTS_BUILD)/reset_window
+RESET_FAULT_PATCH := tests/cases/reset_sync_async.patch
+RESET_FAULT_RTL := $(patsubst rtl/%,$(RESET_FAULT_BUILD)/rtl/%,$(BASE_RTL))
+
+.PHONY: reset-window-fault
+
+$(RESET_FAULT_BUILD)/rtl.stamp: flow-force
+	$(call content_stamp,$(BASE_RTL) $(RESET_FAULT_PATCH))
+
+$(RESET_FAULT_BUILD)/rtl/ipr_rst_sync.v: $(RESET_FAULT_BUILD)/rtl.stamp
+	@echo "check-faults: reset-window-fault: rtl/ copied and patched with $(RESET_FAULT_PATCH)"
+	@rm -rf $(RESET_FAULT_BUILD)/rtl && mkdir -p $(RESET_FAULT_BUILD)/rtl
+	@cp $(BASE_RTL) $(RESET_FAULT_BUILD)/rtl/
+	@patch -p1 --forward --batch -d $(RESET_FAULT_BUILD) < $(RESET_FAULT_PATCH) > $(RESET_FAULT_BUILD)/patch.log 2>&1 \
+	  || { cat $(RESET_FAULT_BUILD)/patch.log; echo "check-faults: FAIL: $(RESET_FAULT_PATCH) does not apply to rtl/"; \
+	  rm -f $@; exit 1; }
+
+$(RESET_FAULT_BUILD)/synth.stamp: $(RESET_FAULT_BUILD)/rtl/ipr_rst_sync.v flow-force
+	$(call content_stamp,$(RESET_FAULT_RTL) tools/synth.tcl $(FLOW_FUNC_SDC) $(FLOW_SDC_HELPER),LANES=$(LANES) $(SYNTH_VERSION))
+
+$(RESET_FAULT_BUILD)/synth.v: FLOW_BUILD := $(RESET_FAULT_BUILD)
+$(RESET_FAULT_BUILD)/synth.v: FLOW_RTL := $(RESET_FAULT_RTL)
+$(RESET_FAULT_BUILD)/synth.v: $(RESET_FAULT_BUILD)/synth.stamp
+	$(run_synthesis)
+
+reset-window-fault: FAULT_DIR = $(RESET_FAULT_BUILD)
+reset-window-fault: $(RESET_FAULT_BUILD)/synth.v
+	@echo "check-faults: $@: reset window check on a netlist whose reset synchronizers clear asynchronously"
+	@$(call reset_window_check,$(FAULT_DIR)/synth.v,$(FAULT_DIR)/work) > $(FAULT_DIR)/check.log 2>&1 \
+	  && $(call fault_accepted,$(FAULT_DIR)/check.log); \
+	  grep -E "^reset-window: (rst_|capture pins by domain|run [a-z0-9-]+: FAIL)" $(FAULT_DIR)/check.log \
+	  | sed 's/^/check-faults:   /'; \
+	  $(call fault_expect,$(FAULT_DIR)/check.log,^reset-window: run [a-z0-9-]+: FAIL .*: (the unit at \([0-9]+.[0-9]+\) came out|the stream stopped))
 
 # bench run: the RTL clips reconstructed samples at 2047 instead of 1023
 # The run needs the bench's relative paths, so it starts in a tree of links with a copy of the RTL.

@@ -111,6 +111,20 @@ branch-idle: $(LAYOUT_RTL_TARGET)
 	  --sta '$(call pnr,$(CHECKS_THREADS))' --netlist $(CHECK_NETLIST) \
 	  --spef $(CHECK_SPEF) --sdc $(CHECK_SDC) --rtl $(BRANCH_RTL) --work $(BRANCH_BUILD) --report $(BRANCH_REPORT)
 
+# a reset port that falls between two clock edges, with a share of the pins that it reaches seeing
+# it one edge of their clock later, on the bench's reset_window case
+# The netlist starts from random register values, because from unknown ones the bench finds
+# dbk_valid unknown in core cycle 4 of the power-up reset.
+RESET_WINDOW_NETLIST ?= $(FLOW_BUILD)/synth.v
+RESET_WINDOW_RUNS ?= --late decoder=u_parse,u_afifo@clk_core --late transform=u_itx,u_branch_itx --random 1 2
+reset_window_check = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/reset_window.py \
+  --sim '$(CHECK_SIM) $(call sim_start,random:1)' --netlist $(1) --work $(2) $(RESET_WINDOW_RUNS)
+
+.PHONY: reset-window
+reset-window:
+	@mkdir -p $(CHECKS_BUILD)
+	$(call reset_window_check,$(RESET_WINDOW_NETLIST),$(CHECKS_BUILD)/reset_window)
+
 # targets of the statement of work that sign-off does not judge
 target-check:
 	@mkdir -p $(CHECKS_BUILD)
