@@ -72,7 +72,7 @@ early: place
 # placement with its checks. Each group runs its steps in order, every step even when an earlier
 # one fails, and the target fails if any step did.
 CI_FUNCTION_STEPS = model-test cases-check function wake-proof wake-proof-fault
-CI_LAYOUT_STEPS = flow-ci early
+CI_LAYOUT_STEPS = flow-ci early reset-window
 
 ci:
 	@SECONDS=0; $(MAKE) --no-print-directory -j 2 ci-function ci-layout; status=$$?; \

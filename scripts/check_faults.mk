@@ -188,7 +188,7 @@ $(RESET_FAULT_BUILD)/rtl/ipr_rst_sync.v: $(RESET_FAULT_BUILD)/rtl.stamp
 	@echo "check-faults: reset-window-fault: rtl/ copied and patched with $(RESET_FAULT_PATCH)"
 	@rm -rf $(RESET_FAULT_BUILD)/rtl && mkdir -p $(RESET_FAULT_BUILD)/rtl
 	@cp $(BASE_RTL) $(RESET_FAULT_BUILD)/rtl/
-	@patch -p1 --forward --batch -d $(RESET_FAULT_BUILD) < $(RESET_FAULT_PATCH) > $(RESET_FAULT_BUILD)/patch.log 2>&1 \
+	@patch -p1 --forward --batch --fuzz=0 -d $(RESET_FAULT_BUILD) < $(RESET_FAULT_PATCH) > $(RESET_FAULT_BUILD)/patch.log 2>&1 \
 	  || { cat $(RESET_FAULT_BUILD)/patch.log; echo "check-faults: FAIL: $(RESET_FAULT_PATCH) does not apply to rtl/"; \
 	  rm -f $@; exit 1; }
 

@@ -113,12 +113,10 @@ branch-idle: $(LAYOUT_RTL_TARGET)
 
 # a reset port that falls between two clock edges, with a share of the pins that it reaches seeing
 # it one edge of their clock later, on the bench's reset_window case
-# The netlist starts from random register values, because from unknown ones the bench finds
-# dbk_valid unknown in core cycle 4 of the power-up reset.
 RESET_WINDOW_NETLIST ?= $(FLOW_BUILD)/synth.v
 RESET_WINDOW_RUNS ?= --late decoder=u_parse,u_afifo@clk_core --late transform=u_itx,u_branch_itx --random 1 2
 reset_window_check = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/reset_window.py \
-  --sim '$(CHECK_SIM) $(call sim_start,random:1)' --netlist $(1) --work $(2) $(RESET_WINDOW_RUNS)
+  --sim '$(CHECK_SIM)' --netlist $(1) --work $(2) $(RESET_WINDOW_RUNS)
 
 .PHONY: reset-window
 reset-window:

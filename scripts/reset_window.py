@@ -484,7 +484,7 @@ def write_pins(path, netlist, ports, domains, taps, masks, pin_domains):
 # Runs
 
 def late_sets(args, taps, pin_domains):
-    runs = [("none", set())]
+    runs = [("none", set()), ("all", set(range(len(taps))))]
     for spec in args.late:
         if "=" not in spec:
             fail(f"--late {spec}: expected NAME=SCOPE[@DOMAIN],...")
