@@ -49,7 +49,7 @@ and the setup uncertainty.
    * - ``rst_core_n``
      - in
      - 1
-     - core reset, active low, at any phase of either clock
+     - core reset, active low, asynchronous
    * - ``clk_prs``
      - in
      - 1
@@ -57,7 +57,7 @@ and the setup uncertainty.
    * - ``rst_prs_n``
      - in
      - 1
-     - parser reset, active low, at any phase of either clock
+     - parser reset, active low, asynchronous
 
 .. list-table:: Parser port (``clk_prs``)
    :header-rows: 1
@@ -235,23 +235,20 @@ Resets at the ports
    * - event
      - behaviour at the ports
    * - either reset asserted
-     - The flop of ``prs_ready`` takes 0 on the third rising edge of
-       ``clk_prs`` after the assertion, and ``prs_ready`` stays 0 while the
-       reset is asserted. A beat can still transfer on edges 1 to 3, and
-       every beat that transfers after the assertion is discarded.
+     - ``prs_ready`` is 0 by the third rising edge of ``clk_prs`` after the
+       assertion and stays 0 while the reset is asserted. A beat that
+       transfers after the assertion is discarded.
    * - reset released
      - ``prs_ready`` rises once the release has passed the synchronizers of
        ``clk_prs``, on the edge given in `Parser port after a reset`_. You
        can hold a beat valid across the release, and it transfers on the
        first edge at which ``prs_ready`` is 1.
    * - ``rst_core_n`` asserted
-     - The flop of ``dbk_valid`` takes 0 on the third rising edge of
-       ``clk_core`` after the assertion, and ``dbk_valid`` stays 0 while the
-       reset is asserted. Up to that edge the port works as usual, so a beat
-       can still transfer on edges 1 to 3. A beat still on offer then is
+     - ``dbk_valid`` is 0 by the third rising edge of ``clk_core`` after the
+       assertion and stays 0 while the reset is asserted. A beat on offer is
        withdrawn, and the unit's remaining beats never come. The deblocking
-       filter must discard a unit that ends without its last beat. From that
-       edge on ``dbk_ready`` is ignored.
+       filter must discard a unit that ends without its last beat.
+       ``dbk_ready`` is ignored.
    * - ``rst_prs_n`` alone
      - The deblocking port goes on. Units whose command had reached the
        sequencer come out whole, and the units that come out are a prefix, in
@@ -275,12 +272,8 @@ Resets at the ports
      - ``prs_ready`` and ``dbk_valid`` are never unknown once both resets
        have been applied for their minimum length.
 
-Edge 1 is the first rising edge of the clock after the port changes. With
-``test_mode`` at 0, an assertion that misses the setup time of edge 1 at the
-first synchronizer flop is taken one edge later. With ``test_mode`` at 1 the
-synchronizers are bypassed, and the flops take the assertion on edge 1. The
-effect of each reset inside the unit, and its minimum length, are given in
-the specification, section Resets.
+The effect of each reset inside the unit, and its minimum length, are given
+in the specification, section Resets.
 
 Parser port after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +321,7 @@ the edge in the last column.
      - 2
 
 With ``test_mode`` at 0 the release passes two synchronizer flops. A release
-that misses the setup time of edge 1 at the first flop is taken at edge 2
+that falls inside the recovery window of edge 1 can be taken at edge 2
 instead, so in silicon ``prs_ready`` rises on edge 3 or 4 and the first beat
 transfers on edge 4 or 5. With ``test_mode`` at 1 the synchronizers are
 bypassed and the port reaches the flops as a synchronous reset, so the
@@ -337,10 +330,10 @@ release must meet the setup time of edge 1.
 The synchronizers of ``clk_core`` do not delay ``prs_ready``. They release on
 the second rising edge of ``clk_core`` after the port, and the read side of
 the FIFO and the packet decoder leave reset on the next edge, the third (the
-fourth when the release misses the setup time of the first). That edge comes
-at most 4 x 1.250 = 5.0 ns after the release whatever the phase of the two
-clocks. Edge 4 of ``clk_prs`` comes at least 3 x 1.876 = 5.63 ns after the
-release, so the first beat always finds the read side running. With
+fourth when the release falls inside the recovery window of the first). That
+edge comes at most 4 x 1.250 = 5.0 ns after the release, whatever the phase
+of the two clocks. Edge 4 of ``clk_prs`` comes at least 3 x 1.876 = 5.63 ns
+after the release, so the first beat always finds the read side running. With
 ``test_mode`` at 1 both sides leave reset on their own edge 1. The beat then
 reaches the packet decoder once the write pointer has crossed the two
 synchronizer flops of ``clk_core``.
@@ -556,7 +549,8 @@ tail read can start one edge later.
 Every branch's synchronized reset is the core reset in ``clk_core``, except
 that of ``u_branch_itx``, which is either reset in ``clk_core`` because the
 parser reset drops the transform's unit in transit. The synchronized reset
-follows the port by two rising edges of ``clk_core``, on assertion and on
-release alike, so a branch passes every edge from the fourth rising edge of
-``clk_core`` after the port is asserted to the third after it is released.
+follows the port's assertion on the first rising edge of ``clk_core`` and
+its release on the second, so a branch passes every edge from the third
+rising edge of ``clk_core`` after the port is asserted to the third after it
+is released.
 While ``scan_en`` is 1 every branch passes every edge.

@@ -1018,24 +1018,21 @@ alone, before the branch gates were built.
 Resets
 ------
 
-Both resets are active low and can change at any phase of either clock. Each
-is synchronized into each clock by two flops with no asynchronous clear, so
-it asserts and releases on a rising edge of that clock. The synchronizer
-output changes on the second edge after the port, and every flop behind it
-takes the change on the third. Logic that a reset does not clear, such as
-the decoder's output slot and the transform's claims on the transpose
-halves, reads the reset as a data term and must see it on the same edge as
-the logic that the reset clears, so the assertion is synchronous as well as
-the release. Both clocks run during a reset (see `Minimum length`_), so an
-asynchronous assertion would gain nothing. Every flop with a reset resets
+Both resets are active low and asynchronous at the ports. Each is
+synchronized into each clock by two flops. The port clears the first flop at
+once, the second follows it on the next rising edge, and the release passes
+both, so the synchronized reset changes only on an edge of its clock. The
+logic behind it takes the assertion on the second edge after the port and the
+release on the third. Logic that a reset does not clear, such as the
+decoder's output slot and the transform's claims on the transpose halves,
+reads the reset as a data term, so it must see the assertion on the same
+edge as the logic that the reset clears. Every other flop with a reset resets
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. The
 FIFO and the packet decoder restart on either reset, because the FIFO
 pointers must restart together. The decoder takes no beat while it is in
-reset. The two sides of the FIFO see a parser reset through synchronizers of
-their own clocks, so a beat that the write side accepts on the first edges of
-the reset can reach the read side's output just before that side resets, and
-it must not reach the decoder's output slot. The rest of each domain resets
-only with its own reset.
+reset, so a beat that is still in the read side's output register when the
+reset arrives is lost with the FIFO and never reaches the decoder's output
+slot. The rest of each domain resets only with its own reset.
 
 .. list-table::
    :header-rows: 1
@@ -1082,24 +1079,23 @@ from the port:
 
    * - chain
      - length
-   * - core: capture by the first synchronizer flop (two cycles when the
-       assertion misses the setup time of the first edge), the second
-       synchronizer flop, the enable flop of a branch gate, the enable flop
-       of a leaf gate, then the gated flop
-     - 6 ``clk_core`` cycles, 7.5 ns
-   * - parser side: capture as above, the second synchronizer flop, the
-       enable flop of a gate, the gated flop
-     - 5 ``clk_prs`` cycles, 9.4 ns
+   * - core: capture by the second synchronizer flop (two cycles when it
+       misses the first edge), the enable flop of a branch gate, the enable
+       flop of a leaf gate, then the gated flop
+     - 5 ``clk_core`` cycles, 6.3 ns
+   * - parser side: capture as above, the enable flop of a gate, the gated
+       flop
+     - 4 ``clk_prs`` cycles, 7.5 ns
    * - FIFO pointers: a pointer resets as in the rows above, then crosses
        through two synchronizer flops and one cycle of phase in the other
        clock
-     - 5 + 3 or 6 + 3 cycles of the two clocks, 13.1 ns
+     - 4 + 3 or 5 + 3 cycles of the two clocks, 11.9 ns
 
-The longest chain is 13.1 ns, seven ``clk_prs`` cycles. The release passes
-the same two synchronizer flops, so the logic sees the reset for about as
-long as the port holds it, and counting them against the length errs on the
-safe side. The 16 cycles cover the longest chain more than twice over, so
-that a stage or a gate level added later does not change the rule.
+The longest chain is 11.9 ns, under seven ``clk_prs`` cycles. The release
+passes one flop more than the assertion, so the logic sees the reset for at
+least as long as the port holds it. The 16 cycles cover the longest chain
+more than twice over, so that a stage or a gate level added later does not
+change the rule.
 
 
 Test modes
@@ -1131,8 +1127,8 @@ are 16 chains. Chains 0 and 1 are on ``clk_prs`` and chains 2 to 15 on
 ``clk_core``, balanced in length. The chains are stitched in the layout, so
 the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused. No chain mixes
 the two clocks, and no chain ends on the first stage of a synchronizer. The
-flops of the reset synchronizers have no reset and sit in the chains like
-every other flop.
+first flop of each reset synchronizer has an asynchronous clear and stays out
+of the chains, and the second sits in the chains like every other flop.
 
 Scan order
 ~~~~~~~~~~
