@@ -1128,7 +1128,10 @@ are 16 chains. Chains 0 and 1 are on ``clk_prs`` and chains 2 to 15 on
 the RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unused. No chain mixes
 the two clocks, and no chain ends on the first stage of a synchronizer. The
 first flop of each reset synchronizer has an asynchronous clear and stays out
-of the chains, and the second sits in the chains like every other flop.
+of the chains, and the second sits in the chains like every other flop. It
+can hold a shifted 1 when ``test_mode`` falls, so after test mode you must
+hold both resets asserted for their minimum length with ``test_mode`` at 0
+before the first transfer.
 
 Scan order
 ~~~~~~~~~~
