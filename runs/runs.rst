@@ -210,6 +210,16 @@ area the standard-cell area in um2.
      - 0
      - 20,213
      - `r19-release-1.3`_
+   * - r20 reset assertion on a clock edge, laid out from rtl/, working build
+     - 1150262 (layout r20e)
+     - GDS, sign-off slack, crossings and structure
+     - +40.9 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - 0 after detailed route
+     - 0
+     - n/a
+     - `r20-reset-edge`_
 
 The RTL is frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -245,3 +255,4 @@ release run r08 matched in all 18.
 .. _r17-release-1.2-rebuild: r17-release-1.2-rebuild.rst
 .. _r18-eco-patch-form: r18-eco-patch-form.rst
 .. _r19-release-1.3: r19-release-1.3.rst
+.. _r20-reset-edge: r20-reset-edge.rst
