@@ -299,3 +299,71 @@ from that reading.
      - A proof keeps the FIFO and the packet decoder and asserts the two
        edges of lead before every command transfer and every tail start.
      - ``make wake-proof`` in CI
+
+Reset assertion on a clock edge
+-------------------------------
+
+The change for release 1.4, which makes every synchronized reset change only
+on a clock edge so that the packet decoder and the transform see a parser
+reset on the same edge, was read against the RTL, the specification and the
+testbench by working reset cases cycle by cycle, with the reset ports' paths
+delayed by up to 1.2 ns in an RTL simulation. The reading covered the first
+form of the change, two plain flops in each synchronizer. Findings T1 to T6
+came from it, and the form that was built answers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A parser reset falls while an uncoded command is on offer, and its
+       port reaches the ``clk_core`` synchronizer later than the write
+       pointer reaches its own. The read side presents the beat, accepted
+       after the assertion, one edge before it resets, and the decoder takes
+       it into its output slot, which the parser reset keeps.
+     - medium
+     - The decoder takes no beat while in reset.
+     - the delayed-port simulation of the review (0 of 768 against 279 of
+       768), and ``make reset-window``, run r20
+   * - T2
+     - When the assertion misses the first edge at a two-flop synchronizer,
+       ``prs_ready`` and ``dbk_valid`` are still 1 on the fourth edge of
+       the reset, where the interface allows three.
+     - medium
+     - The first stage keeps its asynchronous clear, and the second, a
+       plain flop, follows on the next edge, so the logic takes the
+       assertion on edge 2, or edge 3 after a miss.
+     - the all-late and random runs of ``make reset-window``, run r20
+   * - T3
+     - The scan stitch and scan order took a first stage only by a bracketed
+       name, and the new scalar stages (``u_rst_core.stage1$_DFF_P_``) did
+       not match, so a chain could end on one.
+     - medium
+     - Both stages match ``.stage1`` followed by a bracket, a dollar sign or
+       the end of the name. The first stages, with their clear, stay out of
+       the chains.
+     - the floorplan check in CI, and the scan check in ``make signoff``
+   * - T4
+     - The bad input of the unknown-output check tied the clear pins of
+       stages that no longer existed, so ``make check-faults`` failed.
+     - medium
+     - It ties the clear of the core synchronizer's first stage.
+     - ``fault-xprop-reset`` in ``make check-faults``
+   * - T5
+     - The specification, the interface and the integration notes still
+       described an asynchronous assertion.
+     - low
+     - The documents describe the synchronizer as built.
+     - reading, run r21
+   * - T6
+     - The second stage shifts with its chain, so when ``test_mode`` falls
+       with the reset port low it can release the reset for an edge.
+     - low
+     - The specification asks for both resets at their minimum length after
+       test mode.
+     - none
