@@ -127,7 +127,7 @@ def move_pin(args):
     text = read(args.input)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, flags=re.MULTILINE)
     pins = text.index("\nPINS ")
-    match = re.compile(r"^\s*- %s \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;" % re.escape(args.pin),
+    match = re.compile(r"^\s*- %s \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+) ;" % re.escape(args.pin),
                        re.MULTILINE | re.DOTALL).search(text, pins)
     if not die or not match:
         raise FaultError(f"no DIEAREA or no placed pin {args.pin}")
