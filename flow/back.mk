@@ -133,3 +133,8 @@ $(FLOW_BUILD)/fingerprint.stamp: $(FLOW_BUILD)/final.def flow-force
 
 $(FLOW_BUILD)/base_fingerprint.txt: $(FLOW_BUILD)/fingerprint.stamp
 	python3 scripts/base_fingerprint.py --def $(FLOW_BUILD)/final.def --output $@
+
+# map of the spare clusters of the layout, for the integration notes
+.PHONY: spare-map
+spare-map:
+	python3 scripts/spare_map.py --table $(FLOW_BUILD)/spares.tsv --output doc/spare_map.tsv
