@@ -1,11 +1,11 @@
 Power results
 =============
 
-These are the power figures of the delivered layout, the metal-only ECO of
-the clock-branch wake change on the spare-cell base. Every figure comes from
-run r19, which built that layout from a clean clone of commit e0452c4 with
-``make signoff`` and then gave SIGNOFF PASS (31 checks) in the release run on
-the same build.
+These are the power figures of the delivered layout, the flow's layout of
+``rtl/`` in release 1.4, which includes the clock-branch wake change. Every
+figure comes from run r21, which built that layout from a clean clone of
+1150262 with ``make signoff`` and then gave SIGNOFF PASS (30 checks) in the
+release run on the same build.
 
 The three loads are runs of the same testbench, simulated on the routed
 netlist to give their activity (``make activity-runs``). Their power is
@@ -13,9 +13,9 @@ computed at the SS corner (0.63 V, 100 C) with the layout's extracted
 parasitics and propagated clocks (``make power-runs``). Idle keeps the clocks
 running with the stream empty. Full load is a sustained stream of 32 x 32
 two-sided coding units with dense residuals, on which the testbench measured
-1,925 samples per 1,000 core cycles in r19.
+1,925 samples per 1,000 core cycles in r21.
 
-.. list-table:: Power at SS in mW (r19, own checks)
+.. list-table:: Power at SS in mW (r21, own checks)
    :header-rows: 1
 
    * - run
@@ -27,47 +27,46 @@ two-sided coding units with dense residuals, on which the testbench measured
      - total
    * - idle
      - 0.13
-     - 0.86
-     - 0.39
-     - 1.38
+     - 1.10
+     - 0.38
+     - 1.61
      - 1.42
-     - 2.80
+     - 3.03
    * - 40% load
-     - 1.78
-     - 5.39
-     - 1.65
-     - 8.81
+     - 1.77
+     - 5.67
+     - 1.61
+     - 9.05
      - 12.12
-     - 20.93
+     - 21.17
    * - full load
-     - 4.69
-     - 14.22
-     - 3.51
-     - 22.40
+     - 4.67
+     - 14.63
+     - 3.50
+     - 22.78
      - 25.12
-     - 47.52
+     - 47.90
 
 The standard-cell column is the report's total less its macros, which is the
 figure that the targets check compares. The power report's total row comes
-out slightly below the sum of its group rows, so at 40% and full load the
-three group columns add up to 0.01 and 0.02 mW more than the standard-cell
-column.
+out slightly below the sum of its group rows, so at full load the three
+group columns add up to 0.02 mW more than the standard-cell column.
 
-.. list-table:: Power targets of the statement of work (r19)
+.. list-table:: Power targets of the statement of work (r21)
    :header-rows: 1
 
    * - target
      - limit
-     - measured (r19)
+     - measured (r21)
    * - idle, standard cells
      - at most 15% of full load
-     - 6.1%
+     - 7.1%
    * - 40% load, standard cells
      - at most 55% of full load
-     - 39.3%
+     - 39.7%
    * - flops behind clock gates
      - at least 90%
-     - 99.8% (21,449 of 21,494, the 112 spare flops left out)
+     - 99.8% (21,448 of 21,494, the 112 spare flops left out)
    * - SRAM enabled on an idle cycle
      - never
      - 0 of 2,936 idle cycles, all 11 macros watched
@@ -84,7 +83,7 @@ Clock tree
 The clock tree column covers the trunk, the branch and leaf clock gates and
 the buffers below them. At idle every branch gate stays closed, and in the
 idle run of ``make branch-idle`` no branch passed any of the 2,936 edges of
-``clk_core`` (r19). The 0.39 mW that remain are the trunk, the branch gates,
+``clk_core`` (r21). The 0.38 mW that remain are the trunk, the branch gates,
 the registers on the free clock (FIFO, packet decoder, reset synchronizers
 and branch enable flops) and the leakage of the tree.
 
@@ -92,7 +91,7 @@ At 40% load a branch passes an edge whenever its wake term asks for it. An
 edge is idle when the branch passes it but no register below the branch
 changes and no SRAM below it is enabled.
 
-.. list-table:: Branch clock edges at 40% load, 13,979 edges of clk_core (r19, make branch-idle)
+.. list-table:: Branch clock edges at 40% load, 13,979 edges of clk_core (r21, make branch-idle)
    :header-rows: 1
 
    * - branch
@@ -102,54 +101,54 @@ changes and no SRAM below it is enabled.
    * - ``u_branch_seq``
      - 5,247
      - 5,133
-     - 35.8
+     - 33.1
    * - ``u_branch_itx``
      - 8,175
      - 94
-     - 1,118.1
+     - 1,054.9
    * - ``u_branch_nbr``
      - 5,253
      - 3,375
-     - 101.8
+     - 97.6
    * - ``u_branch_refb``
      - 5,214
      - 505
-     - 221.4
+     - 220.1
    * - ``u_branch_refa``
      - 5,208
      - 583
-     - 306.1
+     - 331.3
    * - ``u_branch_recon``
      - 5,214
      - 559
-     - 49.6
+     - 49.8
    * - ``u_branch_out``
      - 5,087
      - 480
-     - 45.5
+     - 45.3
    * - ``g_lane[0].u_branch``
      - 5,208
      - 511
-     - 130.4
+     - 136.8
    * - ``g_lane[1].u_branch``
      - 5,208
      - 511
-     - 124.1
+     - 127.6
 
-The idle edges of all branches cost 126.7 uW in the cells and an estimated
+The idle edges of all branches cost 121.7 uW in the cells and an estimated
 3.69 mW in the SRAM clocks, 3.64 mW of it below the neighbor-store branch
-(r19). The SRAM part rests on the abstract views.
+(r21). The SRAM part rests on the abstract views.
 
 
 Sign-off's power check
 ----------------------
 
 Sign-off computes the full-load power again from its own run of the same
-workload, with activity on all 565,682 pins, and adds the specification's
+workload, with activity on all 567,258 pins, and adds the specification's
 fixed SRAM figures for the IR analysis (2.5 mW for each 256 x 128 and 1.2 mW
 for each 128 x 64, 22.30 mW in all). Use its total for the supply.
 
-.. list-table:: Full-load power of the sign-off power check at SS in mW (r19)
+.. list-table:: Full-load power of the sign-off power check at SS in mW (r21)
    :header-rows: 1
 
    * - clock tree
@@ -158,17 +157,17 @@ for each 128 x 64, 22.30 mW in all). Use its total for the supply.
      - standard cells
      - SRAM macros
      - total
-   * - 3.41
-     - 4.55
-     - 13.73
-     - 21.68
-     - 46.81
-     - 68.49
+   * - 3.39
+     - 4.52
+     - 14.13
+     - 22.04
+     - 46.80
+     - 68.84
 
-The SRAM figure is an estimate. It holds 24.51 mW from the macros' Liberty
+The SRAM figure is an estimate. It holds 24.50 mW from the macros' Liberty
 views and the 22.30 mW of fixed figures, 68% of the total. The own checks
 and sign-off take their activity from separate runs of the workload, and
-their standard-cell figures differ by 3% (22.40 and 21.68 mW). Sign-off runs
+their standard-cell figures differ by 3% (22.78 and 22.04 mW). Sign-off runs
 the full-load workload only, so it gives no idle or 40% figure.
 
 
@@ -179,10 +178,10 @@ Sign-off solves the static drop of each rail at the full-load power of its
 power check, at SS and 100 C, with the supplies ideal at the M9 points under
 the bump pads (173 points for VDD and 164 for VSS). Static drop is linear in
 the load current, so the limit of 3% at 1.25 times full-load power is
-checked as 2.4% at full load. The column at 1.25 times is r19's figure
+checked as 2.4% at full load. The column at 1.25 times is r21's figure
 scaled by 1.25 and was not solved on its own.
 
-.. list-table:: Static drop per rail (r19, sign-off)
+.. list-table:: Static drop per rail (r21, sign-off)
    :header-rows: 1
 
    * - rail
@@ -191,29 +190,29 @@ scaled by 1.25 and was not solved on its own.
      - limit at 1.25 times full load
      - worst point
    * - VDD
-     - 0.97% (6.09 mV)
-     - 1.21% (7.62 mV)
+     - 0.97% (6.13 mV)
+     - 1.22% (7.66 mV)
      - 3% (18.9 mV)
      - TP0 supply pin at (91.821, 11.904)
    * - VSS
-     - 1.07% (6.72 mV)
-     - 1.33% (8.41 mV)
+     - 1.07% (6.75 mV)
+     - 1.34% (8.44 mV)
      - 3% (18.9 mV)
      - TP1 supply pin at (123.541, 11.520)
 
 Both worst points lie at the transpose macros on the south edge. The mean
-drop over all supply pins is 0.93 mV on VDD and 0.95 mV on VSS (r19). The
+drop over all supply pins is 0.95 mV on VDD and 0.96 mV on VSS (r21). The
 drop rests on the SRAM power above and is therefore an estimate too.
 
 .. figure:: ir_vdd.png
-   :alt: static drop of VDD at full load, r19
+   :alt: static drop of VDD at full load, r21
 
-   Static drop of VDD at full load, from the sign-off run of r19.
+   Static drop of VDD at full load, from the sign-off run of r21.
 
 .. figure:: ir_vss.png
-   :alt: static drop of VSS at full load, r19
+   :alt: static drop of VSS at full load, r21
 
-   Static drop of VSS at full load, from the sign-off run of r19.
+   Static drop of VSS at full load, from the sign-off run of r21.
 
 ``make ir-maps`` draws both maps from the solver results of the last whole
 sign-off run. Each bin of 1.32 um shows the worst drop of the supply pins in

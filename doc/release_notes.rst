@@ -3,8 +3,8 @@ Release notes
 
 ``ipr``, the intra prediction and reconstruction unit of an MPEG-5 EVC
 decoder core, is delivered as a flat hard block in ASAP7 at 800 MHz. Every
-release keeps the outline and the targets of release 1.0, and releases 1.0
-to 1.2 were each built and signed off from a clean checkout. Each figure
+release keeps the outline and the targets of release 1.0, and each release
+was built and signed off from a clean checkout. Each figure
 names the run that measured it, and *Runs* holds the table of runs and their
 records.
 
@@ -506,6 +506,94 @@ The 0 of 1,336 for release 1.2 was read from r17's ECO database by the new
 census in r18. Release 1.2 did not check it.
 
 
+Release 1.4: reset assertion on a clock edge
+--------------------------------------------
+
+Release 1.4 changes the RTL, so its layout is new. A parser reset that fell
+shortly before a ``clk_core`` edge could reach the packet decoder and the
+transform on different edges, because the reset synchronizers cleared both of
+their stages at once and the two units read the reset as a data term. The
+decoder could then pass a command whose residual the transform had dropped,
+or leave a residual for the next coded unit. The RTL changes are these:
+
+- Each reset synchronizer's first stage still clears at once, and its second
+  stage, which drives the logic, is a plain flop that follows on the next
+  edge. Every synchronized reset therefore changes only on an edge, and the
+  logic takes the assertion one edge later than before. The release is
+  unchanged.
+- The packet decoder takes no beat while it is in reset, so a beat accepted
+  at the parser port on the first edges of a reset never reaches its output
+  slot.
+- ``rtl/`` holds the branch wake change of releases 1.2 and 1.3 itself, and
+  ``eco/wake.patch`` no longer applies to it.
+
+The delivered layout is the flow's own layout of ``rtl/`` in
+``build/flow``, signed off with ``signoff/ipr.toml``, which now has no
+``[frozen]`` table and no base fingerprint. The floorplan places every pin
+from ``flow/pins.tsv``, a table written from release 1.3's LEF, so the LEF is
+byte for byte release 1.3's and the top level keeps its wiring. The spare
+clusters stay in the layout, none used, with dont_touch on every spare gate.
+The metal-only ECO of releases 1.2 and 1.3 (``eco/``, ``flow/eco.mk`` and
+the scripts that it names, ``base/fingerprint.txt`` and
+``signoff/ipr_base.toml``) stays in the tree outside the build and CI, and
+runs at commit e0452c4.
+
+``make reset-window`` is a new own check, in CI and in ``make signoff``. It
+runs the locked testbench on the synthesized netlist with part of the pins
+that a reset port reaches between two edges seeing it one edge late, and
+``make check-faults`` runs it on the old synchronizer, which it refuses
+(run r20). The specification and the interface give the new reset timing,
+keep LANES to 1 or 2, and close seven gaps in the stream, reset and loop
+rules.
+
+Run r21 built commit 1150262 from a clean checkout. Its ``make signoff
+SIGNOFF_FLAGS=--record`` passed the sign-off run and every step but one bad
+input of ``make check-faults``, whose editor did not take the FIXED pins that
+the pin table writes. It was mended in ad6995b and ``make check-faults`` ran
+again on the same build. The release run gave ``SIGNOFF PASS`` with 30
+checks, nothing open or left out.
+
+.. list-table:: Release 1.3 (r19) against release 1.4 (r21)
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (r19)
+     - release 1.4 (r21)
+   * - release run
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks (no frozen check)
+   * - setup slack, ``clk_core`` at SS
+     - +57.1 ps
+     - +40.9 ps
+   * - hold slack, FF
+     - +4.4 ps
+     - +4.2 ps
+   * - full-load power (sign-off)
+     - 68.49 mW
+     - 68.84 mW
+   * - idle and 40% load, share of full load
+     - 6.1%, 39.3%
+     - 7.1%, 39.7%
+   * - SLVT share
+     - 7.8%
+     - 11.3%
+   * - static IR drop, VDD and VSS
+     - 0.97%, 1.07%
+     - 0.97%, 1.07%
+   * - clock skew at SS
+     - 153 ps
+     - 180 ps
+   * - capture pins that a reset port reaches between two edges
+     - 967
+     - 4
+   * - own bad inputs refused (``make check-faults``)
+     - 23 of 23
+     - 24 of 24, after ad6995b
+   * - whole ``make signoff``
+     - 140 min
+     - 96 min
+
+
 Cell count against the statement of work
 ----------------------------------------
 
@@ -516,7 +604,7 @@ the transform's 128 multipliers of 16 by 8 bits, which DST-VII and DCT-VIII
 need because they have no butterfly, and the reference builder's staging
 array and single-cycle smoothing filters. The cell count is no target of the
 specification. The changed RTL of release 1.2 synthesizes to 116,348 cells
-(r17).
+(r17), and that of release 1.4 to 116,658 (r21).
 
 .. list-table:: Cells by unit after synthesis (r07)
    :header-rows: 1
@@ -553,8 +641,11 @@ The outline stays the one of that first freeze: a die of 316.71 x 211.14 um
 (66,870 um2) with a core of 314.55 x 208.98 um (65,735 um2), which the
 floorplan takes as given. A later RTL change needs a reason from a report, a
 review or a failing test, named in its commit and in a run record. Release 1.2
-changed ``rtl/`` for the wake (162bf0b, runs r13 and r14). From release 1.3
-on, ``rtl/`` holds the frozen RTL again and the change is a patch in ``eco/``.
+changed ``rtl/`` for the wake (162bf0b, runs r13 and r14), and release 1.3
+kept that change as a patch in ``eco/`` on the frozen RTL. Release 1.4
+changed ``rtl/`` for the reset synchronizers and the packet decoder
+(13a1029 and c01c985, run r20), with the wake change in ``rtl/`` again
+(bd3e647).
 
 
 Run times
@@ -565,11 +656,15 @@ hand-off views and 86 for the sign-off run, with the own checks beside it
 running more than three hours, most of it two simulation builds of the
 routed netlist. In r17 (release 1.2) the whole make took 209 minutes: layout
 and ECO 27, hand-off views 9, the sign-off run 89 and the own checks 170
-beside it. Its release run took 82 minutes beside the last own checks. The
-sign-off run needs about 14 GB of memory at its peak, a figure that no run
-record has measured, and r16's first one was killed when other runs shared the
-machine.
+beside it. Its release run took 82 minutes beside the last own checks, and
+r16's first sign-off run was killed when other runs shared the machine.
+
+In r21 (release 1.4) the whole make took 96 minutes: layout 10, hand-off
+views 6, the sign-off run 59 and the own checks 77 beside it. Memory in use
+peaked at 39 GB of 48 (sampled every 15 s) while the sign-off run and the own
+checks ran together. Its release run took 53 minutes beside the last own
+checks.
 
 ``make ci`` took 861 s on a clean clone of 8b975e6 with an empty home folder
 (the two groups 8 and 14 minutes), against 1,488 s with the steps in one row
-on c570d30.
+on c570d30, and 11 minutes on a clean clone of 1150262.
