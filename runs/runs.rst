@@ -220,21 +220,35 @@ area the standard-cell area in um2.
      - 0
      - n/a
      - `r20-reset-edge`_
+   * - r21 release 1.4, clean checkout, whole, and release run
+     - 1150262
+     - GDS, make signoff with every step passing but one bad input (made
+       again after ad6995b), then the release run
+     - +40.9 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - 0 after detailed route
+     - 0
+     - 20,174
+     - `r21-release-1.4`_
 
-The RTL is frozen at commit c4f19d5, which added the plan's branch clock
+The RTL was frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
 layout of r07 was built from it on the outline of the first freeze, which the
 floorplan takes as given: die 316.71 x 211.14 um (66,870 um2), core 314.55 x
 208.98 um (65,735 um2), 45.9% utilization at the floorplan. A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit
-and in its run record.
+and in its run record: the wake change of release 1.2 (r13, r14) and the reset
+change of release 1.4 (r20).
 
 The function checks (bench, coverage, mutants) are recorded in
 `r03-mutants`_, `r07-mutants`_ and, for the whole runs, in
 `r05-signoff-pass`_ and `r07-signoff-closure`_. ``signoff.csv`` holds the
-figures of r16 (the ECO layout of release 1.2), which r17 and r19 wrote again
-byte for byte; before that it held r11's and, earlier, r07's, which the
-release run r08 matched in all 18.
+figures of r21 (release 1.4) under ``ipr``, which its release run matched in
+all 18. Before that it held r16's (the ECO layout of release 1.2), which r17
+and r19 wrote again byte for byte, and earlier r11's and r07's. The rows
+under ``ipr_base`` are the spare-cell base's from r15, which release 1.4 no
+longer builds.
 
 .. _r01-first-synthesis: r01-first-synthesis.rst
 .. _r02-first-layout: r02-first-layout.rst
@@ -256,3 +270,4 @@ release run r08 matched in all 18.
 .. _r18-eco-patch-form: r18-eco-patch-form.rst
 .. _r19-release-1.3: r19-release-1.3.rst
 .. _r20-reset-edge: r20-reset-edge.rst
+.. _r21-release-1.4: r21-release-1.4.rst
