@@ -39,6 +39,7 @@ help:
 	@echo "make ir-maps     pictures of both rails' static drop from the last whole sign-off run"
 	@echo "make check-faults  each own check run on a bad input, which it must refuse"
 	@echo "make reset-window  late reset assertion on the synthesized netlist (and reset-window-fault)"
+	@echo "make reset-held  bench on rtl/ with resets that meet a held coded command (and reset-held-fault)"
 	@echo "make mutant-proofs  property proofs of the mutants that no port can show (and mutant-proofs-fault)"
 	@echo "make wake-proof  proof of the sequencer and store branch lead (and wake-proof-fault)"
 	@echo "make handoff     GDS, netlists, SPEF, LEF, Liberty, SDC and scan description in build/handoff"
@@ -71,7 +72,7 @@ early: place
 # Continuous integration runs two groups side by side: the function checks, and the layout to
 # placement with its checks. Each group runs its steps in order, every step even when an earlier
 # one fails, and the target fails if any step did.
-CI_FUNCTION_STEPS = model-test cases-check function wake-proof wake-proof-fault
+CI_FUNCTION_STEPS = model-test cases-check function wake-proof wake-proof-fault reset-held reset-held-fault
 CI_LAYOUT_STEPS = flow-ci early reset-window
 
 ci:

@@ -794,6 +794,45 @@ def case_reset_window():
     return case
 
 
+# Resets that meet a coded unit command which the packet decoder holds for its coefficient
+# packet, as (reset, name, coefficient beats sent before the reset, parser cycles waited). The
+# decoder drops the held command, so the coefficient packet sent first after the reset has no held
+# command and is skipped. With no beat sent, the wait lets the header reach the decoder.
+HELD_RESETS = (
+    (model.OP_RESET_PRS, "parser", None, 12),
+    (model.OP_RESET_CORE, "core", None, 12),
+    (model.OP_RESET_BOTH, "parser and core", None, 12),
+    (model.OP_RESET_PRS, "parser", "half", 0),
+)
+
+
+def case_reset_held():
+    case = Case("reset_held", 37)
+    maker = UnitMaker(case.rng, coded=1.0, flags="left", profile="dense")
+    for code, kind, cut, delay in HELD_RESETS:
+        for log2n in (2, 3, 4, 5):
+            n = 1 << log2n
+            case.comment("%s reset while the decoder holds a coded %dx%d command%s"
+                         % (kind, n, n, ", its packet cut in half" if cut else ""))
+            case.drain(60)
+            case.config(4096, 1)
+            unit = maker.make(0, 0, 0, log2n, left=0)
+            words = model.coef_beats(unit.coefs)
+            case.send(model.unit_beat(unit))
+            for word in words[:len(words) // 2 if cut else 0]:
+                case.send(word)
+            case.reset(code, delay=delay)
+
+            case.comment("the whole coefficient packet first, skipped, then a new picture and the unit again")
+            for word in words:
+                case.send(word)
+            case.config(4096, 1)
+            case.unit(unit)
+            case.unit(maker.make(0, n, 0, log2n))
+    case.end()
+    return case
+
+
 def vertical_split_ctu(maker, cx, cy, mode):
     """A CTU of four 32x32 coding units coded column by column."""
     units = []
@@ -866,6 +905,7 @@ CASES = {
     "reset_both": case_reset_both,
     "corners": case_corners,
     "reset_window": case_reset_window,
+    "reset_held": case_reset_held,
 }
 
 

@@ -123,6 +123,35 @@ reset-window:
 	@mkdir -p $(CHECKS_BUILD)
 	$(call reset_window_check,$(RESET_WINDOW_NETLIST),$(CHECKS_BUILD)/reset_window)
 
+# The bench on rtl/ with the reset_held case: resets while the packet decoder holds a coded unit
+# command for its coefficient packet, each followed first by that packet, which must be skipped.
+# The fault run takes a copy of rtl/ whose decoder keeps the held command through a reset, in a
+# tree of links because the bench reads its cases by relative path, and must end in a mismatch.
+RESET_HELD_BUILD := $(CHECKS_BUILD)/reset_held
+RESET_HELD_PATCH := tests/cases/held_valid_reset.patch
+reset_held_run = $(PYTHON) $(CURDIR)/scripts/activity_runs.py --sim '$(CHECK_SIM)' --work $(1) bench --test reset_held
+
+.PHONY: reset-held reset-held-fault
+reset-held:
+	@mkdir -p $(RESET_HELD_BUILD)
+	$(call reset_held_run,$(RESET_HELD_BUILD)/rtl)
+
+reset-held-fault: FAULT_DIR = $(RESET_HELD_BUILD)/fault
+reset-held-fault:
+	@echo "reset-held-fault: reset_held bench run on rtl/ patched with $(RESET_HELD_PATCH)"
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/tree/rtl
+	@cp rtl/*.v $(FAULT_DIR)/tree/rtl/
+	@for folder in tb models tests; do ln -s $(CURDIR)/$$folder $(FAULT_DIR)/tree/$$folder; done
+	@patch -p1 --forward --batch --fuzz=0 -d $(FAULT_DIR)/tree < $(RESET_HELD_PATCH) > $(FAULT_DIR)/patch.log 2>&1 \
+	  || { cat $(FAULT_DIR)/patch.log; echo "reset-held-fault: FAIL: $(RESET_HELD_PATCH) does not apply to rtl/"; exit 1; }
+	@if (cd $(FAULT_DIR)/tree && $(call reset_held_run,../work)) > $(FAULT_DIR)/check.log 2>&1; then \
+	  echo "reset-held-fault: FAIL: the bench passed on the bad RTL, see $(FAULT_DIR)/check.log"; exit 1; fi
+	@grep -E -m1 "reset_held: error: (beat mismatch|.*extra beat)" $(FAULT_DIR)/check.log | cut -c1-200 \
+	  | sed 's/^/reset-held-fault: refused: /' | grep . \
+	  || { echo "reset-held-fault: FAIL: the bench failed for another reason, see $(FAULT_DIR)/check.log"; \
+	  tail -8 $(FAULT_DIR)/check.log; exit 1; }
+	@echo "reset-held-fault: PASS: the bench refused the bad RTL"
+
 # targets of the statement of work that sign-off does not judge
 target-check:
 	@mkdir -p $(CHECKS_BUILD)
