@@ -260,6 +260,9 @@ Resets at the ports
        and is kept. A later one can be lost. Before you continue the
        picture, send its configuration again if it can have been lost, and
        let no unit read the row above from a unit that can have been lost.
+       A coded unit command whose coefficient packet had not ended at the
+       assertion is lost, so a coefficient packet sent first after the
+       reset is skipped: send the command again before its coefficients.
    * - ``rst_core_n`` alone
      - The parser is not reset and goes on. The write side of the FIFO
        discards the rest of the packet in transit, counted from its header,

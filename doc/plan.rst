@@ -263,6 +263,8 @@ Decoder rules
   count is skipped whole.
 - A coefficient packet with no held coded command is skipped, and so is a
   reserved packet.
+- Either reset drops a held coded command, so a coefficient packet that is
+  the first packet after a reset is skipped.
 - A configuration packet is passed on in stream order.
 - Units and their coefficient packets are dropped while no picture is active.
   A picture becomes active when a configuration packet passes the decoder.
@@ -1044,7 +1046,8 @@ slot. The rest of each domain resets only with its own reset.
      - The FIFO (both sides) and the packet decoder restart. A configuration
        or unit command that waits in the decoder for the sequencer is kept
        and passes on. Only the beats in the FIFO, its read side's output
-       register included, and a packet still in progress are lost. The core finishes every unit whose command has
+       register included, a coded command held for its coefficient packet
+       and a packet still in progress are lost. The core finishes every unit whose command has
        reached the sequencer, the transform drops a unit whose coefficients
        are incomplete, and the deblocking handshake goes on. The picture
        configuration, active and pending, is kept in the sequencer, and the

@@ -593,6 +593,15 @@ checks, nothing open or left out.
      - 140 min
      - 96 min
 
+The commits after release 1.4 change no RTL and no layout. They add the bench
+case ``reset_held``, written by the model, and ``make reset-held`` in CI. In
+that case each kind of reset meets a coded command that the packet decoder
+holds for its coefficient packet, and that packet comes first after the reset
+and must be skipped. ``make reset-held-fault`` runs it on a copy of ``rtl/``
+whose decoder keeps its held-command flag through a reset, a one-line fault
+that passed every earlier CI step, and the testbench refuses it (run r22).
+No release run has included the case.
+
 
 Cell count against the statement of work
 ----------------------------------------

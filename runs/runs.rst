@@ -231,6 +231,16 @@ area the standard-cell area in um2.
      - 0
      - 20,174
      - `r21-release-1.4`_
+   * - r22 bench case reset_held
+     - 5f20945
+     - bench on ``rtl/`` and on a bad input, then CI on a clean clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `r22-held-reset`_
 
 The RTL was frozen at commit c4f19d5, which added the plan's branch clock
 gates after the first freeze (ced7ba8) for design review finding R11. The
@@ -271,3 +281,4 @@ longer builds.
 .. _r19-release-1.3: r19-release-1.3.rst
 .. _r20-reset-edge: r20-reset-edge.rst
 .. _r21-release-1.4: r21-release-1.4.rst
+.. _r22-held-reset: r22-held-reset.rst
